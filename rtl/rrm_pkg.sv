@@ -3,7 +3,7 @@
 package rrm_pkg;
 
   // Lane count
-  parameter int N_LANES = 16;
+  parameter int N_LANES = 12;
   parameter int LANE_WIDTHS = (32 + N_LANES - 1) / N_LANES;
 
   // Ring node

@@ -36,3 +36,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after synthesis"
+
+# Clock-gate cell model for simulation of the RTL
+[sim]
+models = ["sim/ICGx2_ASAP7_75t_L.v"]

@@ -1,0 +1,34 @@
+// SRAM 128x64 simulation model
+
+module fakeram7_128x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input [6:0] addr_in;
+  input we_in;
+  input [63:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [63:0] mem [0:127];
+
+  // Replace the word on a write and return the old word. The macro's output is
+  // undefined after a cycle without chip enable, so it goes to x here.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
