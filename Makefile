@@ -1,0 +1,46 @@
+# Murter-RRM build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/murter_rrm.toml
+JOBS ?= 8
+PLACED_DB := build/flow/results/asap7/murter_rrm/base/3_place.odb
+
+.PHONY: all cases cases-check model-test bench mutants ci early signoff
+
+all: final
+
+# Generate the bench's cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Regenerate the cases into build/ and compare them with the committed ones
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --output build/cases
+	diff -r -q -x README.rst tests/cases build/cases && echo "cases: committed cases equal the model's"
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Bench, design and lock on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+# Mutants and coverage on the RTL
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(JOBS) --out build/signoff/mutants
+
+# Constraints and taps on the placed database
+early: $(PLACED_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(JOBS) --out build/signoff/early
+
+# What every landing runs
+ci: model-test cases-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+include flow/flow.mk
+-include scripts/checks.mk

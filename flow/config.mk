@@ -1,0 +1,69 @@
+# Murter-RRM block settings for the ORFS stages
+
+export PLATFORM = asap7
+export DESIGN_NAME = murter_rrm
+export DESIGN_NICKNAME = murter_rrm
+
+export FLOW_DIR ?= $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Sources and constraints
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE = $(FLOW_DIR)murter_rrm.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# Memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 904
+
+# Floorplan
+# Standard cells with taps as placed (build/flow/reports/place.txt); empty derives the size from the netlist
+export PLACED_CELL_AREA = 9077.4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)m7_reserve.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)padding.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+
+# Routing
+export FASTROUTE_TCL = $(FLOW_DIR)route_layers.tcl
+# The kit has no antenna rules, and the check alone takes minutes at this size
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_pre.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)padding.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl

@@ -1,0 +1,88 @@
+# Murter-RRM physical flow
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/murter_rrm/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_CORES ?= 8
+
+# Package first, then every other source of the block
+FLOW_RTL ?= $(FLOW_ROOT)/rtl/rrm_pkg.sv $(sort $(filter-out %/rrm_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+
+# DFFHQx4 has no scan twin, so it joins the platform's list here, where the platform can't overwrite it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# Synthesis maps to LVT alone, so SLVT only enters where timing repair asks for it.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	FLOW_DIR=$(FLOW_DIR)/ \
+	WORK_HOME=$(FLOW_BUILD) \
+	FLOW_RTL="$(FLOW_RTL)" \
+	FLOW_REPORTS=$(FLOW_REPORTS) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_ORFS_SYNTH = $(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)"
+
+# The picture needs the GUI, which Qt can draw without a display
+FLOW_IMAGE = cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen
+
+FLOW_OPENROAD = cd $(FLOW_BUILD) && FLOW_DIR=$(FLOW_DIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	openroad -no_init -exit -threads $(FLOW_CORES)
+
+FLOW_SDC := $(FLOW_DIR)/murter_rrm.sdc
+FLOW_CONFIG := $(FLOW_DIR)/config.mk
+FLOW_SYNTH_TCL := $(addprefix $(FLOW_DIR)/,report_synth.tcl lib/census.tcl)
+FLOW_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/,floorplan_size.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl \
+	m7_reserve.tcl route_layers.tcl lib/tracks.tcl)
+FLOW_PLACE_TCL := $(addprefix $(FLOW_DIR)/,scan_stitch.tcl padding.tcl place_repair.tcl report_place.tcl \
+	layout_image.tcl lib/padding.tcl lib/census.tcl lib/timing.tcl)
+FLOW_CTS_TCL := $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
+FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
+FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl)
+
+.PHONY: synth floorplan place cts route final clean-flow
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+# Each stage reruns when its input database or its own scripts change, and a stage that fails leaves no database
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_SYNTH_TCL)
+	@echo "flow: synthesis of $(words $(FLOW_RTL)) sources"
+	$(FLOW_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth || { rm -f $@; exit 1; }
+	$(FLOW_OPENROAD) $(FLOW_DIR)/report_synth.tcl || { rm -f $@; exit 1; }
+
+# Constraints enter at the floorplan, so a change to them needs no new netlist
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_FLOORPLAN_TCL)
+	@echo "flow: floorplan"
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc
+	$(FLOW_ORFS) do-floorplan || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_PLACE_TCL)
+	@echo "flow: placement"
+	$(FLOW_ORFS) do-place || { rm -f $@; exit 1; }
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report || { rm -f $@; exit 1; }
+	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_PNG=$(FLOW_REPORTS)/place.png \
+		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_CTS_TCL)
+	@echo "flow: clock tree"
+	$(FLOW_ORFS) do-cts || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_TCL)
+	@echo "flow: routing"
+	$(FLOW_ORFS) do-route || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_TCL)
+	@echo "flow: final"
+	$(FLOW_ORFS) do-finish || { rm -f $@; exit 1; }
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

@@ -1,0 +1,118 @@
+# Murter-RRM constraints (ps, fF)
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "murter_rrm.sdc: unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "func"} {
+    set bb_period 904.2245
+    set ring_period 10000.0
+} else {
+    set bb_period 10000.0
+    set ring_period 10000.0
+}
+create_clock -name clk_bb -period $bb_period [get_ports clk_bb]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+if {$mode eq "func"} {
+    # Hold the scan path and the test bypasses off in the functional mode.
+    set_case_analysis 0 [get_ports test_mode]
+    # Select the functional D input of every scan flop.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Open the clock gate and bypass the reset synchronizers while shifting.
+    set_case_analysis 1 [get_ports test_mode]
+    # Select the scan input of every scan flop.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so they carry the wider derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set bb_outside [at_mean_arrival clk_bb]
+set ring_outside [at_mean_arrival clk_ring]
+
+if {$mode eq "func"} {
+    set_input_delay {*}$bb_outside -max 360 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser}]
+    set_input_delay {*}$bb_outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser}]
+
+    set_input_delay {*}$bb_outside -max 450 [get_ports {pt_in_data[*] pt_in_valid}]
+    set_input_delay {*}$bb_outside -min 0 [get_ports {pt_in_data[*] pt_in_valid}]
+    set_output_delay {*}$bb_outside -max 450 [get_ports {pt_out_data[*] pt_out_valid}]
+    set_output_delay {*}$bb_outside -min 0 [get_ports {pt_out_data[*] pt_out_valid}]
+
+    set_input_delay {*}$bb_outside -max 410 [get_ports m_rpt_tready]
+    set_input_delay {*}$bb_outside -min 0 [get_ports m_rpt_tready]
+    set_output_delay {*}$bb_outside -max 410 [get_ports {m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast}]
+    set_output_delay {*}$bb_outside -min 0 [get_ports {m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast}]
+
+    set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
+    set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+    set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
+    set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+    set_input_delay {*}$bb_outside -max 450 [get_ports {scan_in[*] scan_en test_mode}]
+    set_input_delay {*}$bb_outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+    set_output_delay {*}$bb_outside -max 450 [get_ports {scan_out[*]}]
+    set_output_delay {*}$bb_outside -min 0 [get_ports {scan_out[*]}]
+} else {
+    set bb_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser pt_in_data[*] pt_in_valid m_rpt_tready scan_in[*] scan_en test_mode rst_bb_n}]
+    set bb_outputs [get_ports {pt_out_data[*] pt_out_valid m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast scan_out[*]}]
+    set_input_delay {*}$bb_outside -max 4500 $bb_inputs
+    set_input_delay {*}$bb_outside -min 0 $bb_inputs
+    set_output_delay {*}$bb_outside -max 4500 $bb_outputs
+    set_output_delay {*}$bb_outside -min 0 $bb_outputs
+
+    set ring_inputs [get_ports {ring_in_data[*] ring_in_valid rst_ring_n}]
+    set ring_outputs [get_ports {ring_out_data[*] ring_out_valid}]
+    set_input_delay {*}$ring_outside -max 4500 $ring_inputs
+    set_input_delay {*}$ring_outside -min 0 $ring_inputs
+    set_output_delay {*}$ring_outside -max 4500 $ring_outputs
+    set_output_delay {*}$ring_outside -min 0 $ring_outputs
+}
+
+# Resets and crossings
+if {$mode eq "func"} {
+    set_input_delay {*}$bb_outside 0 [get_ports rst_bb_n]
+    set_input_delay {*}$ring_outside 0 [get_ports rst_ring_n]
+    # Bound the asynchronous resets to one clk_bb period, because they only reach the synchronizers.
+    set_max_delay $bb_period -ignore_clock_latency -from [get_ports {rst_bb_n rst_ring_n}]
+    # Drop their hold checks, because the synchronizers release them.
+    set_false_path -hold -from [get_ports {rst_bb_n rst_ring_n}]
+
+    # Bound the clk_bb to clk_ring crossing to one clk_bb period. The toggle handshake holds the data
+    # stable long before it is sampled, so the clocks need not be related.
+    set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_bb] -to [get_clocks clk_ring]
+    # Drop the crossing's hold checks for the same reason.
+    set_false_path -hold -from [get_clocks clk_bb] -to [get_clocks clk_ring]
+    # Bound the clk_ring to clk_bb crossing alike.
+    set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+    # Drop its hold checks too.
+    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+}

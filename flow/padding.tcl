@@ -1,0 +1,4 @@
+# Padding before legalization
+
+source $::env(FLOW_DIR)lib/padding.tcl
+pad_pin_dense_masters
