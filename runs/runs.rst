@@ -1,0 +1,69 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Slack is clk_bb in
+func mode at SS (setup) and FF (hold), with scan flops, 5 % OCV (10 % on the
+SRAMs) and the 27 ps and 8 ps uncertainty, from the flow's own timer with
+placement parasitics. Cells are standard cells with taps, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core (um)
+     - Util.
+     - Cells
+   * - :doc:`first-synthesis`
+     - 16
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 78,662 (72,563 logic)
+   * - :doc:`trial-placement` run 1
+     - 16
+     - placement
+     - +32
+     - 0
+     - not read
+     - not run
+     - not run
+     - sized from synthesis
+     - 48.7 %
+     - not kept
+   * - :doc:`trial-placement` run 4
+     - 12
+     - placement
+     - +70.3
+     - 0
+     - -8.6
+     - not run
+     - not run
+     - 251.64 x 125.82
+     - 51.9 %
+     - 70,119
+   * - :doc:`trial-placement` run 4
+     - 12
+     - clock tree
+     - +54.3
+     - 0
+     - +10.1
+     - not run
+     - not run
+     - 251.64 x 125.82
+     - not read
+     - about 73,600
+
+Runs 2 and 3 of the trial placement only tuned the outline's size and are
+described in its record.
