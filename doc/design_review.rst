@@ -4,13 +4,14 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan added cases V1 to V5.
-Each row gives the failing case, its severity, the fix now in the specification,
-and the bench run or flow run that covers it. Runs named here that do not exist
-yet are the plan for coverage.
+Each row gives the failing case, its severity, the fix in the design as built,
+and the run that covers it. Bench runs are named by their plusarg, with the case
+file from ``tests/cases/`` that they replay. Gate-level runs and sign-off timing
+belong to ``make signoff``, which has not been run yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 9 29 20
+   :widths: 5 33 9 29 24
 
    * - Ref
      - Failing case
@@ -23,31 +24,38 @@ yet are the plan for coverage.
        ``rst_bb_n`` alone). A request taken while clk_bb is in reset is never
        acknowledged and the node deadlocks.
      - High
-     - Either reset holds both halves of the crossing in reset, each synchronized
-       into its own domain. The node takes nothing while either half is in
-       reset. Both resets last at least 80 ns.
-     - ``test=resets``
+     - Each half of the crossing follows the other domain's reset through a
+       synchronizer and works only while both domains run. A clk_bb reset
+       clears both toggles. During a ring reset the clk_bb half copies the
+       request toggle into the acknowledge toggle, so a request not yet passed
+       to the register file is dropped and flagged in
+       ``STATUS.request_aborted``. Both resets last at least 80 ns.
+     - ``+test=resets``
    * - R2
      - A serving cell and a neighbour 250 samples later need 1,074 ring samples
        for their PSS and SSS segments, so the neighbour is never measured and
        widens further.
      - High
      - Two phases per position, with the SSS segments reusing the ring. The fit
-       limit applies to one phase, so cells spread over 737 samples fit.
-     - ``test=spread``
+       limit applies to one phase, so cells spread over 719 samples fit at 12
+       lanes (fit limit 1,006 samples).
+     - ``+test=spread`` (``spread.mem``: 8 cells at the limit, then one sample
+       beyond it)
    * - R3
      - After power-up or a reset the record-valid flags read 1 from random SRAM,
        and occasion 2 adds onto the energies of occasion 1.
      - High
      - Valid and parity bits are flops cleared by ``rst_bb_n``. The first update
        of each energy in an occasion is a write.
-     - ``test=repeat``, gate-level runs from random and all-ones starts
+     - ``+test=repeat`` (``repeat.mem``: equal occasions give equal beam words
+       and energies). Gate-level runs from random and all-ones starts in
+       ``make signoff``, not yet run.
    * - R4
      - A serving cell with two strong beams and six weak ones doubles its step on
        every lost weak beam and stays at s = 4.
      - High
      - The step follows the strongest detected beam of the cell alone.
-     - ``test=beams``
+     - ``+test=beams`` (``beams.mem``)
    * - R5
      - Timing kept relative to the moving window makes a steady drift of one
        sample per occasion swing the window further each time, and the beam is
@@ -55,7 +63,7 @@ yet are the plan for coverage.
      - High
      - Timing and drift are kept in 1/16 sample relative to ``POS_TIME``, with a
        16-bit RSRP code in the record.
-     - ``test=drift``
+     - ``+test=drift`` (``drift.mem``: ten occasions)
    * - R6
      - Loading the references sends 704 writes back to back, and the second
        arrives while the node is busy. A read response in one empty slot
@@ -63,63 +71,75 @@ yet are the plan for coverage.
      - High
      - A busy node passes requests unaccepted for the master to retry.
        Responses take two consecutive empty slots.
-     - ``test=refload``
+     - ``+test=registers,refload,collide`` (refload: 704 writes with retries,
+       then read back)
    * - R7
      - Two lags share a 64-bit energy word without a write mask, and the second
        lag's read sees the word before the first lag's write.
      - Medium-high
      - Both lags of a word are updated in one read-modify-write.
-     - ``test=workload`` (every energy against the model)
+     - ``+test=workload`` (``workload.mem``: 384 energy words against the model)
    * - R8
      - An 18-bit counter wraps at 34 ms and matches an armed bound early at a
        40 ms period. A missing ``s_axis_tuser`` hangs the occasion with the gate
        open.
      - Medium
      - 21-bit saturating counter, each burst set armed by its own
-       ``s_axis_tuser``, and a time-out at ``PERIOD`` + 1,024 samples.
-     - ``test=period``
+       ``s_axis_tuser``, range compares, and a time-out at ``PERIOD`` + 1,024
+       samples.
+     - ``+test=period`` (``period.mem``: 160 ms period, then a missing
+       ``s_axis_tuser``), ``+test=registers,refload,collide`` (time-out on
+       sample ``PERIOD`` + 1,024)
    * - R9
      - 47,700 logic cells and about 4,600 port, clock, hold and repair buffers
        give about 52,000 placed cells at 16 lanes, over the 48,000 target.
      - High
-     - The buffers are budgeted, and N_LANES is set at the first synthesis.
-     - Cell counts after synthesis and placement in ``runs/``
+     - N_LANES was set at the first synthesis. The logic came to 72,563 cells
+       at 16 lanes and 62,810 at 12, so N_LANES is 12, the accepted count
+       nearest the target. No accepted count reaches 48,000, and the miss
+       stays open.
+     - ``runs/first-synthesis.rst``, trial placement run 4 (70,119 placed
+       cells)
    * - R10
      - The SS budget of 750 ps ignores the real clock-to-output (84 ps) and the
        clock derate (25 ps), so a 740 ps stage fails by about 32 ps.
      - Medium
      - About 700 ps flop to flop and 680 ps into an SRAM, less any skew used.
-     - Placed timing at SS within -45 ps, then sign-off timing
+     - Trial placement run 4 (+70.3 ps at SS against the -45 ps goal), then
+       sign-off timing, not yet run
    * - R11
      - A fixed 540-cycle slot per pass cannot hold the last drain, so a position
        takes about 17,295 cycles at 16 lanes and 25,925 at 12.
      - Medium
-     - Passes run back to back with one drain per phase (16,976 cycles at 16
-       lanes, 25,232 at 12).
-     - ``test=workload`` (``FIGURE ssb_cycles`` against the locked goals)
+     - Passes run back to back with one drain per phase (budget 25,232 cycles at
+       12 lanes).
+     - ``+test=workload`` (``FIGURE ssb_cycles`` 25,194 against the locked
+       goals)
    * - R12
      - An outline sized from the synthesized area lands near 55 % after the scan
        swap and taps, and ten SRAMs in one south row need about 217 um.
      - Medium
      - The outline is sized from the placed area, and the SRAMs stand in a south
-       and a north-east row.
-     - Floorplan script, CI floorplan check, utilization script
+       and a north-east row, each well inside the 251.64 um width.
+     - Trial placement run 4 (51.9 %), ``flow/floorplan.tcl``, CI floorplan
+       check
    * - V1
      - A cell at three times the threshold fades until s = 4. Its pass then has
        64 taps, its energy reads 1/16, and it is never detected or narrowed
        again.
      - High
      - RSRP is scaled by s^2 before it is compared, recorded or reported. The
-       loss from the coarser lag grid stays uncorrected and is stated in the
-       specification.
-     - ``test=beams``
+       loss from the coarser lag grid stays uncorrected. In the model's case
+       the RSRP at s = 4 is 0.30 of that at s = 1 (about -5 dB), and the cell
+       is still detected.
+     - ``+test=rsrp_step`` (``rsrp_step.mem``)
    * - V2
      - A cell slot given to a new neighbour keeps the old cell's records and
        window, so the new cell is never searched where it is.
      - High
      - A write to ``CELL_CFG[c]`` or ``CELL_START[c]`` clears the cell's valid
        bits and selects its configured window at s = 1.
-     - ``test=reassign``
+     - ``+test=reassign,widen`` (``reassign.mem``)
    * - V3
      - Four cells over 700 samples fit at s = 1, but one widened to s = 4 pushes
        the span to 1,029 samples. It is not measured, stays at s = 4 and never
@@ -127,15 +147,17 @@ yet are the plan for coverage.
      - High
      - Admission halves a widened cell's step until it fits, in cell order 0
        to 7, and rejects it only at s = 1.
-     - ``test=spread``
+     - ``+test=reassign,widen`` (``widen.mem``: admitted again at s = 2)
    * - V4
      - A node that forwards each word one cycle after it arrives cannot know that
        the next slot is empty before it starts a response, so the response
        collides with a passing packet.
      - High
-     - Two-cycle forwarding with one slot of lookahead. A response goes only into
-       two consecutive empty slots.
-     - ``test=collide``, ``test=refload``
+     - Two-cycle forwarding. The node holds one slot in its input register and
+       sees the next at its input port, and a response goes only into two
+       consecutive empty slots.
+     - ``+test=registers,refload,collide`` (a response held back by single
+       empty slots), and the slot check of every bench run
    * - V5
      - A ring read of a reference or record word during an occasion meets the
        correlator or the drift update on the single-port SRAM, and one of them
@@ -143,4 +165,5 @@ yet are the plan for coverage.
      - High
      - Reads, like writes, of the reference, record and energy stores are
        refused while an occasion runs.
-     - ``test=collide``
+     - ``+test=registers,refload,collide`` (every store access refused),
+       ``+test=repeat``

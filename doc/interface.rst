@@ -37,7 +37,7 @@ registered in the first flop they meet. Budgets are the external delays of the
      - 1
      - async
      - clk_bb domain reset, active low
-     - max delay 904 ps
+     - max delay 904.2245 ps
    * - ``clk_ring``
      - in
      - 1
@@ -49,7 +49,7 @@ registered in the first flop they meet. Budgets are the external delays of the
      - 1
      - async
      - clk_ring domain reset, active low
-     - max delay 904 ps
+     - max delay 904.2245 ps
    * - ``s_axis_tdata``
      - in
      - 48
@@ -253,7 +253,10 @@ The ring is a 32-bit daisy chain on ``clk_ring`` that starts and ends at the
 modem's ring master. A slot with ``ring_in_valid`` high holds a word. Every packet
 is two words in consecutive slots, a header and a data word. The first valid
 word after an empty slot, or after the second word of a packet, is a header. A
-lone valid word followed by an empty slot is passed on unchanged and ignored.
+lone valid word followed by an empty slot is passed on unchanged and ignored,
+even if it looks like a request for this node. The node holds one slot in its
+input register and looks at the next slot at its input port, so it sees a
+header and its data word before it forwards the header.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -318,14 +321,16 @@ Node rules
   node takes it when its request register is free and neither half of the
   crossing is in reset. It then forwards the header with accepted set to 1 and
   the data word unchanged. Otherwise the packet goes on unchanged, and the master
-  retries it.
+  retries it. The node launches a request to the register file on the edge at
+  which it forwards the accepted header.
 * Packets with another node ID, with accepted set or with response set go on
   unchanged.
 * Every request that the node takes, read or write, is answered by exactly one
   response packet. Its header has response 1, accepted 1, the request's write bit
   and address, the status, and node ID ``0x2A``. The node puts it into the first
-  two consecutive slots that arrive empty after the response is ready, so it
-  never splits or damages another packet.
+  two consecutive slots that arrive empty after the response is ready (an empty
+  slot in its input register and one at its input port), so it never splits or
+  damages another packet.
 * The node is busy from taking a request until the second word of its response
   has left. A response other than ABORTED is sent only after the request has
   taken effect.
@@ -361,7 +366,7 @@ list that applies.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D52_1002 at 16 lanes
+     - 0x4D52_0C03 (12 lanes)
      - [31:16] 0x4D52, [15:8] N_LANES, [7:0] LANE_WIDTHS
    * - 0x01
      - ``CTRL``
@@ -492,7 +497,7 @@ the records of cell c, as given under Where requests meet.
        not change it.
    * - [1]
      - done
-     - When an occasion ends, normally or by time-out
+     - When an occasion ends, time-outs included
    * - [2]
      - timeout
      - When an occasion ends by time-out
@@ -619,9 +624,13 @@ Where requests meet
 Resets at the ports
 -------------------
 
-A port takes transfers sampled at the third rising edge of its clock after its
-reset input rises, or later (the fourth if the synchronizer's first flop went
-metastable). Transfers sampled earlier are ignored.
+The sample, report and pass-through ports take transfers sampled at the third
+rising edge of ``clk_bb`` after ``rst_bb_n`` rises, or later (the fourth if the
+synchronizer's first flop went metastable). The ring node forwards slots sampled
+at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, or later (the
+fourth). Transfers sampled earlier are ignored. The node takes requests again
+later than that, because it waits for the other half of the crossing, as the
+table gives.
 
 .. list-table::
    :header-rows: 1
@@ -636,23 +645,42 @@ metastable). Transfers sampled earlier are ignored.
        ABORTED. One whose acknowledge reached the clk_ring half before the reset
        did is answered normally, but the reset then undoes a register write. An
        indirect memory write cut by the reset may or may not have reached the
-       SRAM. The node takes requests again within 5 ``clk_ring`` cycles after
-       ``rst_bb_n`` rises.
+       SRAM. ``STATUS.request_aborted`` is not set. The node takes a request
+       sampled at the third rising ``clk_ring`` edge after ``rst_bb_n`` rises, or
+       later, unless it is still sending a response.
    * - Ring
      - ``rst_ring_n``
-     - ``ring_out_valid`` is 0 and the slots that arrive are lost, with up to two
-       words held in the node, so a passing packet can be cut. A request in
-       flight gets no response. It has either taken full effect, with
+     - ``ring_out_valid`` falls at the first ``clk_ring`` edge after
+       ``rst_ring_n`` is asserted and stays 0 while it is asserted. The slots
+       that arrive are lost, with up to two words held in the node, so a
+       passing packet can be cut. The data word of a response whose header has
+       just left is lost too. A request that the node had taken gets no
+       response. It has either taken full effect, with
        ``STATUS.request_aborted`` unchanged, or no effect, with
-       ``STATUS.request_aborted`` set. The master sends it again after the
-       ring reset.
+       ``STATUS.request_aborted`` set. A memory access (a ``DATA_HI`` write or
+       a ``DATA_LO`` read) already running when the ring reset arrives
+       completes, ``ADDR`` increments and the flag stays clear. After the ring
+       reset the master can tell from the flag whether to send the request
+       again.
+   * - Ring
+     - ``rst_ring_n``, release
+     - Because a packet may have been cut, the node treats no word as a header
+       until an empty slot has arrived after the last word that it saw during
+       the reset. Once that slot has passed, it takes a request sampled at the
+       fifth rising ``clk_ring`` edge after ``rst_ring_n`` rises, or later.
+   * - Ring
+     - Both
+     - The node and both halves of the crossing are reset. A request in flight
+       gets no response and sets no flag.
    * - Samples
      - ``rst_bb_n``
      - Ignored. An occasion that runs is abandoned.
    * - Reports
      - ``rst_bb_n``
-     - ``m_rpt_tvalid`` falls to 0 at once, even if the word was not taken, and
-       the words in the FIFO are lost.
+     - ``m_rpt_tvalid`` falls to 0 at the first ``clk_bb`` edge after
+       ``rst_bb_n`` is asserted, even if the word was not taken, and the words
+       in the FIFO are lost. A word with ``m_rpt_tready`` high at that edge is
+       still transferred.
    * - Pass-through
      - ``rst_bb_n``
      - ``pt_out_valid`` is 0 during the reset. Two cycles after the port takes

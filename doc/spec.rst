@@ -33,52 +33,56 @@ of this on the free-running clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 22 10
+   :widths: 22 46 20 12
 
    * - Unit
      - Function
      - Memory
-     - Cells (est.)
+     - Cells
    * - ``rrm_capture``
-     - Sample-time counter, capture gate against 32 segment bounds, ring writes
+     - Sample-time counter, capture gate against the 16 bounds of one phase,
+       ring writes
      - 4 x 256x64 (sample ring)
-     - 2,500
+     - 4,674
    * - ``rrm_corr_bank``, ``rrm_corr_lane``
      - Delay line, reference broadcast, N_LANES complex lanes, result chain
      - none
-     - 1,700 a lane, 1,500 shared
+     - 27,342 in 12 lanes, 4,422 shared
    * - ``rrm_ref_store``
      - PSS (3 roots) and SSS (8 cell slots) references
      - 2 x 256x64
-     - 800
+     - 1,396
    * - ``rrm_energy``
      - Squared magnitude and read-modify-write of the energy table
      - 4 x 256x64
-     - 4,000
+     - 6,318
    * - ``rrm_search``
      - Sliding delay window, RSRP, centroid timing
      - none
-     - 3,000
+     - 6,200
    * - ``rrm_drift``
      - Records of the last two occasions, plan and admission of the next windows
      - 1 x 128x64
-     - 3,000
+     - 6,420
    * - ``rrm_report``
      - Report words, 8-entry FIFO, ``m_rpt`` stream
      - none
-     - 1,200
+     - 3,058
    * - ``rrm_ctrl``
      - Occasion sequencer, always-on wake and clock-gate control
      - none
-     - 800
+     - 2,011
    * - ``rrm_regs``, ``rrm_ring_node``, ``rrm_cdc_handshake``
      - Register file (clk_bb), ring node (clk_ring) and the crossing between them
      - none
-     - 3,000
+     - 5,410
    * - ``rrm_passthru``
      - Pass-through bus, exactly two register stages
      - none
-     - 700
+     - 1,030
+
+The cell counts are those of the synthesized netlist at 12 lanes, buffers
+included (68,303 standard cells in all).
 
 Every kit cell that the RTL uses sits in a wrapper: ``rrm_sram_256x64``
 (``fakeram_256x64``), ``rrm_sram_128x64`` (``fakeram7_128x64``),
@@ -90,15 +94,35 @@ random and no reset clears them.
 Lane count
 ----------
 
-N_LANES is an even parameter of ``rrm_pkg`` from 12 to 32, default 16, and
-LANE_WIDTHS = ceil(32 / N_LANES). The ID register reports both. At 16 lanes the
-logic is about 47,700 cells, and placement adds about 4,600 more (719 port
-buffers, 400 clock buffers, 2,000 hold buffers and 1,500 repair buffers), about
-52,000 placed cells in all. The first synthesis counts the cells, adds these,
-and sets N_LANES to the value whose placed count comes nearest 48,000. In the
-last lane-width, LANE_WIDTHS x N_LANES - 32 lanes compute lags of 32 and above,
-whose results are discarded. At 12 lanes this leaves 4 lanes idle in the third
-lane-width.
+N_LANES is an even parameter of ``rrm_pkg``, and LANE_WIDTHS = ceil(32 /
+N_LANES). The requirement accepts 12 to 32 lanes, and the RTL meets the schedule
+budget from 12 to 24 (see Two-phase schedule). The block is built with N_LANES =
+12, so LANE_WIDTHS is 3 and the ID register reads 0x4D52_0C03. In the last lane-width, LANE_WIDTHS x N_LANES -
+32 lanes compute lags of 32 and above, and their results are discarded. At 12
+lanes, lanes 8 to 11 are idle in the third lane-width.
+
+The lane count was set at the first synthesis to the accepted count whose placed
+cells come nearest the planned 48,000. At that synthesis a lane came to 2,273
+cells against the 1,700 planned, and the shared units to about 36,000 against
+20,500, so no accepted count reaches 48,000. Twelve lanes, the smallest count
+accepted, come nearest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - N_LANES
+     - Logic cells at synthesis
+     - Placed cells
+     - ``SSB_CYCLES``
+   * - 16
+     - 72,563
+     - about 80,000 (estimate)
+     - 16,954 (unit run)
+   * - 12
+     - 62,810
+     - 70,119 (trial placement run 4)
+     - 25,194 (``+test=workload``)
 
 Quantities and units
 --------------------
@@ -249,10 +273,22 @@ last burst set it starts the search, the drift update and the reports.
 
 While the sequencer waits for ``s_axis_tuser``, the occasion times out on the
 sample that brings the counter to ``PERIOD`` + 1,024 without ``s_axis_tuser``. A
-time-out ends the occasion with no search, no drift update and no parity flip.
-The report unit sends the status word alone, and the clock gate then closes.
-The plan of a timed-out occasion stays in the predictor's window starts and
-steps.
+``s_axis_tuser`` on that sample still starts the burst set. The counter is
+cleared when capture is armed at the start of the occasion and is not cleared
+again, so the first burst set times out ``PERIOD`` + 1,024 samples after the arm
+and every later one ``PERIOD`` + 1,024 samples after the ``s_axis_tuser`` of the
+burst set before it.
+
+A time-out ends the occasion with no search, no drift update and no parity flip.
+The report unit sends the status word alone, ``STATUS.done`` and
+``STATUS.timeout`` are set, and the clock gate then closes. The plan of a
+timed-out occasion stays in the predictor's window starts and steps.
+
+Capture compares the counter with ranges (at or after a start, at or before an
+end), so it never waits for a bound that has already passed. A bound at or
+beyond 2^21 is held as 2^21 and is never reached. If the counter saturates while
+capture still waits for a segment end, the occasion also ends as a time-out, so
+every occasion ends.
 
 Windows and segments
 --------------------
@@ -268,17 +304,28 @@ SSS_OFFSET_eff = max(``SSS_OFFSET``, 384). The reset value of 1,096 samples is t
 OFDM symbols at 15 kHz subcarrier spacing with normal cyclic prefix. The window
 is centred on the predicted timing, with the predicted peak at lag 16.
 
-Before each position the sequencer loads the 32 absolute segment bounds (start
-and end of the PSS and SSS segments of 8 cells) into registers, and the capture
-gate compares the counter against all of them in one cycle. Capture stores every
-sample that lies inside any open PSS segment of a measured cell, contiguously
-into the ring from ring address 0, one write per sample, so overlapping segments
-share storage. It records the ring address of each segment's first sample. The
+Before each phase the sequencer loads the absolute bounds of that phase's
+segments (start and end for each of the 8 cells) into 16 registers: the PSS
+bounds before the position's PSS capture, and the SSS bounds after its PSS
+phase. The capture gate compares the counter against all 16 in one cycle.
+Capture stores every sample that lies inside any open segment of a measured
+cell, contiguously into the ring from ring address 0, one write per sample, so
+overlapping segments share storage. It records the ring address of each segment's first sample. The
 ring holds 1,024 samples, one per 64-bit word (the sample in bits [47:0], zero
 above), and ring address a lies in bank a[1:0] at word a[9:2]. Consecutive
 samples thus lie in different banks. After the last PSS end has been stored the
 PSS phase runs. The SSS segments are then stored from ring address 0 again, and
 the SSS phase runs after the last SSS end. Then the next position starts.
+
+A segment whose start has passed before capture is enabled for its phase (for
+example because positions are too close) gets no ring address of its own. It
+sets the occasion's overrun status, as a dropped sample does, and the occasion
+goes on with undefined energies for that segment.
+
+If the plan admits no cell, the sequencer still waits for ``s_axis_tuser`` in
+every burst set and steps through the positions without capture or phases, and
+``SSB_CYCLES`` reads 0. The search, the drift update and the reports then follow
+as usual, with every enabled cell reported as not measured.
 
 Two-phase schedule
 ------------------
@@ -292,13 +339,12 @@ phase. The correlator never stalls.
 
 One position makes 8 cells x 2 antennas x 2 sequences = 32 passes per
 lane-width. The requirement of 8,640 cycles per lane-width therefore leaves 270
-cycles a pass. At s = 1 a pass takes 256 cycles plus the refill R. The delay line
-refills from the interleaved banks at two samples a cycle, and at four a cycle
-above 24 lanes. The drain allowance is 40 cycles (ring latency, two MAC stages,
-the result chain and the combiner)::
+cycles a pass. At s = 1 a pass takes 256 cycles plus the refill R, in which the
+delay line refills from the interleaved banks at two samples a cycle. The drain
+allowance is 40 cycles (ring latency, two MAC stages, the result chain and the
+combiner)::
 
-    R        = N_LANES / 2              (N_LANES <= 24)
-             = ceil(N_LANES / 4)        (N_LANES > 24)
+    R        = N_LANES / 2
     phase    = LANE_WIDTHS * 16 * (256 + R) + 40
     position = 2 * phase                must not exceed LANE_WIDTHS * 8640
 
@@ -315,8 +361,8 @@ shorter phases.
      - Pass
      - Phase with drain
      - Position
+     - Measured
      - Budget
-     - Margin
    * - 12
      - 3
      - 4
@@ -324,8 +370,8 @@ shorter phases.
      - 262
      - 12,616
      - 25,232
+     - 25,194
      - 25,920
-     - 688
    * - 16
      - 2
      - 0
@@ -333,24 +379,22 @@ shorter phases.
      - 264
      - 8,488
      - 16,976
+     - 16,954
      - 17,280
-     - 304
-   * - 32
-     - 1
-     - 0
-     - 8
-     - 264
-     - 4,264
-     - 8,528
-     - 8,640
-     - 112
 
-The sequencer measures ``SSB_CYCLES`` for the last position of each occasion as
-the sum over its two phases of (last energy write cycle - first ring read cycle
-+ 1). After an occasion in which all 8 cells are measured at s = 1, it must lie
-between 2 x LANE_WIDTHS x 16 x 256 (16,384 at 16 lanes) and the Position column.
-The testbench prints it as ``FIGURE ssb_cycles N`` and prints ``ID[7:0]`` as
-``FIGURE ssb_lane_widths W``. The locked goals hold ``ssb_cycles`` to at most
+Above 24 lanes a refill at two samples a cycle no longer fits the budget (about
+8,790 cycles a position at 32 lanes against 8,640). ``rrm_pkg`` derives
+PHASE_GUARD there from a refill of ceil(N_LANES / 4) samples, but the correlator
+has no four-sample refill, so lane counts above 24 miss the budget as built.
+
+At the end of every position the sequencer stores in ``SSB_CYCLES`` the sum over
+its two phases of (last energy write cycle - first ring read cycle + 1), and the
+register holds it until the next position ends. After an occasion in which all
+8 cells are measured at s = 1, it must lie between 2 x LANE_WIDTHS x 16 x 256
+(24,576 at 12 lanes) and the Position column. The Measured column gives the
+value of the workload run at 12 lanes and of a unit run of the engine at 16
+lanes. The testbench prints it as ``FIGURE ssb_cycles N`` and prints ``ID[7:0]``
+as ``FIGURE ssb_lane_widths W``. The locked goals hold ``ssb_cycles`` to at most
 25,920 and ``ssb_cycles`` / ``ssb_lane_widths`` to at most 8,640.
 
 Fit limit
@@ -383,17 +427,13 @@ sample in the holding register::
      - 1,024
      - 323
      - 737 samples (96 us)
-   * - 32
-     - 32
-     - 1,024
-     - 352
-     - 737 samples (96 us)
 
 Because all segments of a phase span at most LIMIT samples, the last PSS sample
 is stored at least PHASE_GUARD + 1 samples before the first SSS segment opens.
 The spread is the largest distance between the window starts of cells that all
 fit at s = 1 (LIMIT - 287). The lower bound of 384 on SSS_OFFSET_eff lets one
-cell at s = 1 fit at every lane count, since 287 + 90 = 377 at 12 lanes.
+cell at s = 1 fit at every supported lane count, since 287 + 90 = 377 at 12
+lanes.
 
 
 Drift predictor
@@ -476,9 +516,9 @@ to 7, ascending) and beam b (0 to NPOS - 1, ascending), then one status word wit
 ``m_rpt_tlast``. On a time-out it sends the status word alone. The beam word
 carries the values written to the record. The report unit has an 8-entry FIFO,
 and back-pressure on ``m_rpt_tready`` stalls the post-processing and never drops
-a word. The occasion ends, ``OCC_COUNT`` increments, ``STATUS.done`` is set and
-the clock gate closes once the status word has been accepted at the port. The
-word formats are given in ``interface.rst``.
+a word. Every occasion, a timed-out one included, ends once its status word has
+been accepted at the port. ``OCC_COUNT`` then increments, ``STATUS.done`` is set
+and the clock gate closes. The word formats are given in ``interface.rst``.
 
 
 Legal use
@@ -490,7 +530,7 @@ what happens when one is broken.
 * Samples arrive at least 144 clk_bb cycles apart while a segment is open or a
   phase runs. At other times they may arrive as often as every cycle.
 * SSB positions are in ascending order, and POS_TIME[p+1] - POS_TIME[p] >=
-  SSS_OFFSET_eff + LIMIT + PHASE_GUARD (2,181 samples at reset values and 16
+  SSS_OFFSET_eff + LIMIT + PHASE_GUARD (2,192 samples at reset values and 12
   lanes). The last SSS segment of a position then closes at least PHASE_GUARD
   samples before the next position's first segment opens.
 * Every segment of a burst set ends at least PHASE_GUARD samples before the next
@@ -511,13 +551,15 @@ what happens when one is broken.
        full is dropped and sets the occasion's overrun status, and the energies
        of that position are wrong.
    * - Positions out of order or too close
-     - The results of the positions concerned are undefined.
+     - The results of the positions concerned are undefined. A segment whose
+       start has passed before its capture is enabled sets the overrun status.
    * - ``s_axis_tuser`` while a burst set runs
      - Ignored. The next burst set then waits for the following one and may time
        out.
    * - ``PERIOD`` above 2,096,127
-     - The saturating counter may never reach ``PERIOD`` + 1,024, so the
-       time-out may never occur.
+     - The counter saturates before it reaches ``PERIOD`` + 1,024. The
+       occasion then times out on the sample that brings the counter to
+       2^21 - 1, or on the next one at ``PERIOD`` = 2,096,128.
    * - ``SSS_OFFSET`` below 384
      - The engine uses 384 for the SSS segments and for LIMIT. The register reads
        back the value written.
@@ -565,10 +607,7 @@ is asserted asynchronously and released synchronously by ``rrm_reset_sync``
 (two flops). Every other flop uses the synchronized reset synchronously, because
 no ASAP7 scan flop has an asynchronous reset. In ``test_mode`` the synchronizer
 is bypassed. Only control state is reset. Wide data registers (pass-through
-data, lane accumulators) and the SRAMs keep their contents. Either reset holds
-both halves of the ring crossing in reset, each through a synchronizer into its
-own domain, so the two toggles always restart equal and no request is invented,
-replayed or lost.
+data, lane accumulators) and the SRAMs keep their contents.
 
 .. list-table::
    :header-rows: 1
@@ -583,79 +622,151 @@ replayed or lost.
        every use_config_c is set. The report FIFO empties, the pass-through
        valid stages clear and ``OCC_COUNT`` returns to 0. The reference stores,
        records and energies keep their SRAM contents, so you need not reload
-       the references. A ring request in flight is aborted and the node
-       answers it with status ABORTED.
+       the references. A ring request in flight is answered ABORTED.
    * - ``rst_ring_n``
-     - The ring node goes idle and empty. A request in flight is aborted. If
-       the clk_bb half has not yet passed it to the register file, it drops the
-       request and ``STATUS.request_aborted`` is set. The register file and an
+     - The ring node goes idle and empty and sends no response for a request
+       that it had taken. The clk_bb half of the crossing executes or drops
+       that request as given under Ring crossing. The register file and an
        occasion that runs are not affected.
 
 While the logic behind a port is in reset, that port accepts no transfer. The
-outcome at each port is listed in ``interface.rst``.
+outcome at each port, and when the ring node takes requests again, are given in
+``interface.rst``.
+
+Ring crossing
+-------------
+
+A request crosses from the ring node to the register file by a toggle handshake
+with a two-flop ``rrm_sync`` each way, and its fields stay in the node's request
+register until the response has left. The node launches the request (flips the
+request toggle) on the edge at which it forwards the accepted header. Each half
+learns of the other domain's reset through a synchronizer that has no reset of
+its own, and works only while both domains are out of reset.
+
+A clk_bb reset clears both toggles. A ring reset alone leaves the request toggle
+as it is, and while the clk_bb half sees that reset it copies the request toggle
+into the acknowledge toggle. After a ring reset the ring half takes no request
+until it has seen the clk_bb half leave that state. The toggles are therefore
+equal whenever both halves run, and no request is invented or replayed.
+
+The clk_bb half sees a ring reset 2 to 3 clk_bb cycles after it is asserted, long
+before the reset ends, so it learns of every request that the node had taken. It
+then handles the request by its state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - State of a taken request
+     - Outcome
+     - ``STATUS.request_aborted``
+   * - Launched, but not yet passed to the register file
+     - Dropped, never executed
+     - Set
+   * - Passed to the register file in the cycle the reset is seen
+     - Executed
+     - Unchanged
+   * - Memory access already running
+     - Completes, ``ADDR`` increments, the answer is discarded
+     - Unchanged
+   * - Answered
+     - Executed
+     - Unchanged
+
+A request taken by the node thus has either full effect with the flag unchanged,
+or no effect with the flag set, at every reset timing. When both resets are
+asserted together, both halves, the node and the register file are reset, and
+nothing is answered or flagged.
+
+Reset length
+------------
 
 Both resets must be asserted for at least 80 ns (8 clk_ring cycles). The longest
-chain that a reset must clear is a ``rst_bb_n`` reaching the clk_ring half of the
-crossing:
+need is that of ``rst_bb_n``, which must last until the ring half has cleared its
+request toggle. Otherwise the clk_bb half would see a launched request again
+after its reset and replay it.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - Step
+   * - Step after ``rst_bb_n`` is asserted
      - Worst case
-   * - First clean capture by the clk_ring ``rrm_sync`` (the first edge may go
+   * - First clean capture by the clk_ring synchronizer (the first edge may go
        metastable and resolve to the old value)
-     - 2 clk_ring cycles
+     - 2 clk_ring edges
    * - Second synchronizer flop
-     - 1 clk_ring cycle
-   * - Synchronous reset of the clk_ring half (request toggle, request register,
-       acknowledge synchronizer)
-     - 1 clk_ring cycle
-   * - Cleared request toggle through the clk_bb ``rrm_sync`` before the clk_bb
-       half is released
-     - 3 clk_bb cycles
+     - 1 clk_ring edge
+   * - Request toggle cleared
+     - 1 clk_ring edge
    * - Total
-     - 42.7 ns
+     - 40 ns
 
-The clk_bb half is released about 2 clk_bb cycles after ``rst_bb_n`` rises, so
-``rst_bb_n`` must span this chain. The reverse chain (``rst_ring_n`` reaching the
-clk_bb half) takes one clk_ring edge and 3 clk_bb cycles, about 13 ns. The
+The clk_bb half samples the toggle again at least 2 clk_bb cycles after
+``rst_bb_n`` rises, so ``rst_bb_n`` needs about 38 ns, or 4 clk_ring cycles.
+``rst_ring_n`` needs one clk_ring edge, because its synchronizer stretches the
+reset by two edges and the clk_bb half catches a pulse of that length. The
 engine needs about 6 clk_bb cycles for the gate enable to open ``clk_eng`` and
-for its synchronous resets to act. The minimum of 8 clk_ring cycles is about
-twice the longest chain, and the same length serves both resets.
+for its synchronous resets to act. The minimum of 8 clk_ring cycles gives twice
+the margin and serves both resets.
 
 
 Modes and constraints
 =====================
 
-One SDC, in ps and fF, serves both modes and is arranged by clock and interface.
+One SDC, ``flow/murter_rrm.sdc``, in ps and fF, serves both modes. It takes the
+mode from ``SIGNOFF_MODE`` (``func`` when unset) and is arranged by clocks, mode,
+drivers and loads, derates, port budgets, and resets and crossings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 10 36 22 32
 
    * - Mode
      - Clocks
      - Case analysis
+     - Port delays
    * - ``func``
-     - ``clk_bb`` 904.2245 ps, ``clk_ring`` 10,000 ps, not timed together
+     - ``clk_bb`` 904.2245 ps, ``clk_ring`` 10,000 ps
      - ``test_mode`` 0, ``scan_en`` 0
+     - The budgets in the port table of ``interface.rst``
    * - ``shift``
-     - ``clk_bb`` and ``clk_ring`` 10,000 ps from one tester clock
+     - ``clk_bb`` and ``clk_ring`` 10,000 ps each, with the same waveform
      - ``test_mode`` 1, ``scan_en`` 1
+     - 4,500 ps in and out on every port, resets included
 
-Clock uncertainty is 27 ps for setup and 8 ps for hold in both modes. Derates are
-5 % early and late on cells and nets, and 10 % on the SRAMs, which have a typical
-view only. Every path between ``clk_bb`` and ``clk_ring``, and every path from
-``rst_bb_n`` or ``rst_ring_n`` to its reset synchronizer, has ``set_max_delay
--ignore_clock_latency`` of 904 ps with ``set_false_path -hold``. No clock groups
-are used, because they would remove that bound. Every input is driven by
-``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. Port delays count from the
-mean clock arrival at the registers (``at_mean_arrival``), and the SDC is read
-again after the clock tree is built. The budget of each port is given in the
-port table of ``interface.rst``. Setup is met at SS (0.63 V, 100 C) with OCV, and
-hold at SS and FF.
+Clock uncertainty is 27 ps for setup and 8 ps for hold on both clocks in both
+modes. The clocks are ideal until the tree is built. The SDC is then read again
+with propagated clocks, so that the port budgets follow the built tree. Derates
+are 5 % early and late on cells and nets, and 10 % on the SRAMs, which have a
+typical view only. Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output
+drives 5 fF. Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), and every minimum delay is 0.
+
+The ``func`` mode uses no clock groups, because they would remove the bound on
+the crossings. The crossings and the reset inputs get these exceptions instead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Paths
+     - Setup
+     - Hold
+   * - ``clk_bb`` to ``clk_ring`` and ``clk_ring`` to ``clk_bb``
+     - ``set_max_delay -ignore_clock_latency`` 904.2245 ps
+     - ``set_false_path -hold``
+   * - From ``rst_bb_n`` and ``rst_ring_n`` (input delay 0)
+     - ``set_max_delay -ignore_clock_latency`` 904.2245 ps
+     - ``set_false_path -hold``
+
+The toggle handshake holds the request and response fields stable long before
+the other side samples them, and the reset inputs reach only their
+synchronizers, so one clk_bb period bounds both. In the ``shift`` mode the two
+clocks are timed as one synchronous pair without exceptions, which covers the
+lockup latch where a chain crosses between them, and the test bypass of the
+reset synchronizers makes the resets plain inputs. Setup is met at SS (0.63 V,
+100 C) with OCV, and hold at SS and FF.
 
 Timing budget at SS
 -------------------
@@ -692,12 +803,14 @@ Timing budget at SS
 Any skew that the tree uses comes off these figures. The SRAM read (218 ps, 240
 ps derated) is registered at once, a lane's multiply and accumulate take two
 stages, and the squarer takes two or three. The capture gate compares the
-counter against all 32 bounds in one cycle, from the counter register to the gate
-register, so the comparators, the bound registers and the counter are placed
-together. The pass-through bus has one cycle from the west column to the east
-column. Until the trial netlist's placed timing is within 5 % of the period
-(worst setup slack on clk_bb no worse than -45 ps), long paths are fixed in the
-RTL.
+counter against the 16 bounds of the phase in one cycle, from the counter
+register to the gate register, so the comparators, the bound registers and the
+counter must stay close together. The pass-through bus has one cycle from the
+west column to the east column. Until the trial netlist's placed timing is
+within 5 % of the period (worst setup slack on clk_bb no worse than -45 ps), long
+paths are fixed in the RTL. Trial placement run 4 met setup on every clk_bb
+path at SS with +70.3 ps to spare, every flop a scan flop, so no RTL change was
+needed. Its worst path is the drift predictor's admission arithmetic.
 
 
 Floorplan
@@ -705,9 +818,14 @@ Floorplan
 
 The outline is a rectangle with a 2:1 aspect ratio, long side east-west, sized
 so that standard cells (taps included) and macros cover 52 % of the core,
-padding and fill excluded. It is sized from the placed area, not the
-synthesized one, because the swap to scan flops adds 0.073 um\ :sup:`2` a flop and
-taps, port buffers and repair add more.
+padding and fill excluded. It is sized from the placed cell area, not the
+synthesized one, because the swap to scan flops adds 0.073 um\ :sup:`2` a flop
+and taps, port buffers and repair add more. ``flow/floorplan_size.tcl`` takes
+the placed area from ``PLACED_CELL_AREA`` in ``flow/config.mk`` and derives the
+core::
+
+    H = sqrt((cells + macros) / 0.52 / 2)    rounded to whole rows of 0.27 um
+    W = 2 * H                                rounded up to whole sites of 0.054 um
 
 .. list-table::
    :header-rows: 1
@@ -718,120 +836,236 @@ taps, port buffers and repair add more.
      - Area
    * - ``fakeram_256x64`` (10)
      - 16.72 x 42.0 um
-     - 7,022 um\ :sup:`2`
+     - 7,022.4 um\ :sup:`2`
    * - ``fakeram7_128x64`` (1)
      - 16.72 x 21.6 um
-     - 361 um\ :sup:`2`
-   * - Standard cells, 48,000 placed at about 0.15 um\ :sup:`2` each (est.)
+     - 361.2 um\ :sup:`2`
+   * - Standard cells with taps, 70,119 placed (trial placement run 4)
      -
-     - 7,200 um\ :sup:`2`
-   * - Core at 52 % (14,583 / 0.52)
-     - about 236 x 118 um
-     - about 28,000 um\ :sup:`2`
+     - 9,056.3 um\ :sup:`2`
+   * - Cells and macros
+     -
+     - 16,439.8 um\ :sup:`2`
+   * - Core, 466 rows
+     - 251.64 x 125.82 um
+     - 31,661.3 um\ :sup:`2`
+   * - Utilization
+     -
+     - 51.9 %
 
-These sizes are estimates until the placed area is measured at RTL freeze. The
-core side is then W = sqrt(2 x (cells + macros) / 0.52) and H = W / 2.
+The core was derived from the 9,077.4 um\ :sup:`2` in ``PLACED_CELL_AREA``. The
+9,056.3 um\ :sup:`2` that run 4 placed gives the same core after the rounding to
+rows. The core stands 2.16 um
+inside a die of 255.96 x 130.14 um. Coordinates below are in um from the core's
+south-west corner.
 
 Macros
 ------
 
-Every SRAM has its pins on one long side (M4). The SRAMs stand in facing pairs,
-one of each pair mirrored, so that the two pin columns share one channel of about
-10 um, which also holds their hold buffers. A pair of 256x64 is 2 x 16.72 + 10 =
-43.4 um wide. A keep-out of 2 um surrounds every macro on its other three sides.
+Every SRAM has its pins on one long side (M4). The 256x64 SRAMs stand in facing
+pairs, the west one of each pair mirrored (MY), so that the two pin columns share
+one channel of 9.99 um (185 sites), which also holds their hold buffers. A pair
+is 2 x 16.72 + 9.99 = 43.43 um wide. The two ring pairs abut, as do the two
+energy pairs. Every macro has a halo of 1 um on all four sides. A soft placement
+blockage covers each channel and a mouth of 4 um in front of it, which keeps the
+placer's logic out and leaves the space to repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 22 42 18 18
 
    * - Row
      - Macros
-     - Extent (est.)
-   * - South, flush with the core edge
-     - Four ring banks (two pairs) in the west, then the PSS and SSS stores
-       (one pair) at the centre below the lanes
-     - x 4 to 142 um, y 0 to 42 um
-   * - North, flush with the core edge
-     - The drift store, then the four energy banks (two pairs) at the east end
-     - x 120 to 232 um, drift store y 96.4 to 118 um, energy banks y 76 to
-       118 um
+     - x
+     - y
+   * - South
+     - Four ring banks (two pairs), flush with the west edge
+     - 0 to 86.86
+     - 0 to 42.0
+   * -
+     - PSS and SSS stores (one pair), centred on the core
+     - 104.11 to 147.54
+     - 0 to 42.0
+   * - North
+     - Drift store, directly west of the energy banks
+     - 148.01 to 164.73
+     - 104.21 to 125.81
+   * -
+     - Four energy banks (two pairs), at the east edge
+     - 164.75 to 251.61
+     - 83.81 to 125.81
 
-The south row needs 3 x 43.4 + 2 x 4 = 138 um and the north row 2 x 43.4 + 16.72 +
-2 x 4 = 112 um, both within the 236 um core width. A band of 34 um stays between
-the rows where they overlap. You check at RTL freeze that both rows fit the
-final core with their keep-outs.
+The south row is flush with the core's south edge, which lies on both the rows
+and the 0.048 um M4 grid of the SRAM pins. The north row stands 0.012 um below
+the north edge, and the energy banks 0.03 um short of the east edge, because the
+macros are snapped to the M4 grid and to the sites.
+
+Both rows fit the core width with their halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Row
+     - Macros
+     - With halos
+     - Width left
+   * - South
+     - 3 pairs, 3 x 43.43 = 130.29 um
+     - 132.29 um
+     - 119.35 um
+   * - North
+     - 2 pairs and the drift store, 2 x 43.43 + 16.72 = 103.58 um
+     - 105.58 um
+     - 146.06 um
+
+As placed, 15.25 um lie between the halos of the ring banks and the reference
+stores, 103.10 um of the width stay free east of the south row's halo and
+147.01 um west of the north row's. The rows share no x range outside their
+halos, and 41.81 um lie between them in y (39.81 um between the halos).
 
 Placement regions
 -----------------
 
-Capture sits in the west over the ring banks. The lanes run west to east in the
-middle band with the delay line along them, and the reference broadcast rises
-from the stores at the south centre. The combiner sits east of the lanes under
-the energy banks, with search, drift and the report unit beside them. The ring
-node, register file and sequencer sit at the north centre by their ports.
-Pass-through stage 1 is a column at the west edge and stage 2 a column at the
-east edge, and the bus between them crosses the lanes on M6 and M4. The
-floorplan script finds the macros and groups by query.
+The floorplan sets no regions or fences, so the arrangement below rests on the
+placer following each unit's connections to its SRAMs and pins. Capture sits in
+the west over the ring banks. The lanes run west to east in the middle band with
+the delay line along them, and the reference broadcast rises from the stores at
+the south centre. The combiner sits east of the lanes under the energy banks,
+with search, drift and the report unit beside them. The ring node, register file
+and sequencer sit by their ports on the north edge. Pass-through stage 1 is a
+column at the west edge and stage 2 a column at the east edge, and the bus
+between them crosses the lanes. ``flow/floorplan.tcl`` finds the SRAMs of each
+group by master and instance name, and stops if a group is incomplete.
 
 Pins
 ----
 
+``flow/pins.tcl`` places the ports by edge, measured from the macro rows. Pins
+on the west and east edges use M4, pins on the north and south edges M5, and no
+pin uses M7. Positions are in um of the die.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 15 15
+   :widths: 10 38 8 44
 
    * - Edge
      - Ports
      - Pins
-     - Layer
+     - Position
    * - West
-     - ``s_axis_*`` (lower part, by capture), ``pt_in_*``
-     - 307
-     - M4
+     - ``s_axis_*``
+     - 50
+     - 2 to 22 um above the south row (y 46.16 to 66.16)
+   * - West
+     - ``pt_in_*``
+     - 257
+     - From 1 um above the samples to 2 um below the north edge
    * - East
      - ``pt_out_*``
      - 257
-     - M4
+     - From y 2.0 to 2 um below the energy banks (y 83.97)
    * - North
-     - ``m_rpt_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``, west of the energy
-       banks
+     - ``m_rpt_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``
      - 135
-     - M5
+     - From x 2.0 to 2 um west of the drift store (x 148.17)
    * - South
-     - ``clk_bb`` at the mouth of the reference pair's channel (south centre),
-       ``rst_bb_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-       through the ring pairs' channel mouths
-     - 20
-     - M5
-
-No pin uses M7.
+     - ``clk_bb``
+     - 1
+     - Centre of the reference stores' channel (x 127.97)
+   * - South
+     - ``rst_bb_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 19
+     - In the same channel's mouth, 1 um clear of its sides (x 123.99 to
+       131.98)
 
 
 Power grid
 ==========
 
-M1 and M2 rails follow the rows, with straps on M5 (vertical), M6 (horizontal),
-M7 (vertical), M8 (horizontal) and M9 (vertical). The block's VDD and VSS pins
-are the M9 straps. M7 has a 64 nm pitch and every fourth track is reserved, so
-only 0.224 um lies between reserved tracks. The M7 power shapes are therefore
-minimum-width lines and via landings on free tracks, many in parallel. The M5
-straps over the SRAMs reach the macros' M4 supply pins. Static IR drop stays
-within 2 % on each rail (14 mV at 0.70 V), with 3.5 mW added for each of the
-eleven SRAMs (38.5 mW). The cut pitches follow the deck. The drop is measured on
-the first routed layout.
+``flow/pdn.tcl`` builds the grid. M1 and M2 carry the rails along the rows, and
+straps run on M5 to M9. The block's VDD and VSS pins are the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 20 34
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Placement
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - every row
+     - On the standard-cell rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - VDD and VSS 0.072 um apart
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - VDD and VSS 0.096 um apart
+   * - M7
+     - vertical
+     - 0.032 um (minimum)
+     - 10.24 um (160 tracks)
+     - Three VDD and VSS pairs on free tracks
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - VDD and VSS 2.0 um apart
+   * - M9
+     - vertical
+     - 1.6 um
+     - 20.48 um
+     - VDD and VSS 2.0 um apart, block pins
+
+M7 has a 0.064 um pitch and every fourth track (4k, counted from the first track
+of the grid) is reserved, so only 0.224 um lies between reserved tracks. The M7
+power shapes are therefore minimum-width lines, VDD on track 4k+1 and VSS on
+4k+2 of three neighbouring groups, which keeps track 4k+3 free for signals.
+``flow/m7_reserve.tcl`` stops the flow if a supply line on M7 is wider than the
+minimum or off a free track.
+
+The rails connect by via stacks to M5, and each strap layer to the next. The V6
+and V8 cuts (M6 to M7 and M8 to M9) use cut pitches of 0.078 um and 0.114 um
+instead of the tool's default, to meet the deck's via spacing. Over each SRAM
+and its 1 um halo a second grid lays M5 straps 0.12 um wide at a 2.7 um pitch,
+which reach the macro's M4 supply pins and connect up to M6.
+
+Static IR drop stays within 2 % on each rail (14 mV at 0.70 V), with 3.5 mW
+added for each of the eleven SRAMs (38.5 mW). The drop is measured on the first
+routed layout, which does not exist yet.
 
 
 Clock tree
 ==========
 
-The ``clk_bb`` root sits at the south centre. From it a trunk on M5 and M6
-reaches the engine's clock gate and the leaf clusters, and the leaf nets use M2
-to M4. The free branch reaches the pass-through columns at both edges and the
-register file at the north centre. The SRAM clock pins hang on the register
-tree, not on a tree of their own. Skew over every ``clk_bb`` sink, SRAMs
-included, stays within 80 ps at every corner after routing, measured by the
-project's own script, and any intentional SRAM clock offset for hold fits inside
-that window. The ``clk_ring`` tree is small and stays at the north centre.
+The ``clk_bb`` pin sits at the south centre, in the mouth of the reference
+stores' channel. The tree builder estimates the clock wires on M5, where the
+trunk runs. Every clock net that drives a clock buffer or the clock gate (a
+trunk net) is routed on M5 and M6 only, apart from pin-access via stacks. Before
+global routing the built tree is marked as clock nets, and the router gives the
+M5-M6 range to clock nets without a register clock pin, which are exactly the
+trunk nets. Leaf nets, which drive only register and SRAM clock pins, use the
+signal layers M2 to M7. A net that feeds both clock cells and clock pins would
+get the signal layers, so the flow warns about it.
+
+The SRAM clock pins hang on the register tree, not on a tree of their own. They
+are taken off their nets before the tree is built, and afterwards each one is
+connected to the leaf net of the nearest register that its old net now clocks.
+Skew over every ``clk_bb`` sink, SRAMs included, stays within 80 ps at every
+corner after routing, measured by the project's own script, and any intentional
+SRAM clock offset for hold fits inside that window. The free branch reaches the
+pass-through columns at both edges and the register file. The ``clk_ring`` tree is
+small. Trial placement run 4 through the clock tree gave +54.3 ps of setup slack
+at SS and +10.1 ps of hold slack at FF, with about 2,900 hold buffers.
 
 
 Technology rules
@@ -875,49 +1109,71 @@ Verification
 The self-checking testbench ``murter_rrm_tb`` is written from this specification
 and checks every report word, and the register and energy reads that a case
 names, against the Python model. The model writes each case into
-``tests/cases/``. The test channels are the multipath tap tables of "Overview of
-the GSM Radio Interface", section V.II, typed into ``tests/fixtures/`` with that
-citation.
+``tests/cases/`` (``make cases``), and every case file assumes a reset just
+before its first line. The test channels are the multipath tap tables of
+"Overview of the GSM Radio Interface", section V.II, typed into
+``tests/fixtures/channels.csv`` with that citation. The bench has twelve runs,
+each started by its plusarg, and every test in a run starts with both resets at
+the minimum length.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - Run
      - What it shows
-   * - ``test=workload``
-     - 8 cells, 8 beams and 2 burst sets with every report word and every energy
-       compared with the model. Prints ``FIGURE ssb_cycles`` and
-       ``FIGURE ssb_lane_widths`` and gives the activity for power.
-   * - ``test=resets``
-     - Each reset alone at the minimum length, in mid-occasion and in each
-       clk_ring cycle of a ring transfer, both together from a random state, and
-       an access in the first cycle after each reset ends.
-   * - ``test=spread``
-     - 8 cells spread over 700 samples, a cell beyond the limit reported as not
-       measured, and a widened cell admitted at a halved step.
-   * - ``test=repeat``
-     - Two occasions with equal input, placed so that the plan keeps the
-       windows, give equal energies and equal beam words.
-   * - ``test=beams``
-     - A beam sweep with mostly weak beams keeps the step at 1. A peak on an edge
-       widens the step and recovers, and a cell lost until s = 4 is found again.
-   * - ``test=drift``
-     - Ten or more occasions with a steady drift, with the window following it.
-   * - ``test=refload``
-     - Both reference stores loaded back to back through the ring and read back.
-   * - ``test=period``
-     - A 160 ms burst-set period (1,228,800 samples) and a missing
-       ``s_axis_tuser`` that ends in a time-out.
-   * - ``test=backpressure``
-     - Long stretches of ``m_rpt_tready`` low, with no word lost and the
-       occasion busy until the last word is accepted.
-   * - ``test=channels``
-     - The tap-table channels of section V.II.
-   * - ``test=reassign``
-     - A cell slot given to another cell between occasions is measured from its
-       new window.
-   * - ``test=collide``
-     - Ring accesses during an occasion (refused store reads and writes,
-       OCC_START while busy), a register write next to OCC_START, W1C against a
-       status event, and a response waiting among packets for other nodes.
+   * - ``+test=workload``
+     - ``workload.mem``: 8 cells, 3 beams and 2 burst sets, with every report
+       word and all 384 energy words compared with the model. Prints
+       ``FIGURE ssb_cycles`` (25,194) and ``FIGURE ssb_lane_widths`` (3), and
+       gives the activity for power.
+   * - ``+test=resets``
+     - Each reset alone in every clk_ring cycle of a ring write, with other
+       traffic flowing, and a read in the first cycle after each reset. Replay,
+       phantom and ``request_aborted`` checks. ``rst_ring_n`` in a running
+       occasion, ``rst_bb_n`` with samples flowing and with the status word
+       stalled at the port, and three rounds of both resets with a random
+       overlap from a random state, each followed by a time-out occasion.
+   * - ``+test=registers,refload,collide``
+     - Reset values, writable bits, read-only and unmapped addresses, ``ADDR``
+       wrap and the holding registers. Both reference stores loaded as 704
+       back-to-back data writes, with retries at a busy node, and read back.
+       Writes on either side of OCC_START, every store access and register
+       write refused during an occasion, OCC_START while busy, a response held
+       back by single empty slots, and a time-out exactly on sample ``PERIOD``
+       + 1,024.
+   * - ``+test=spread``
+     - ``spread.mem``: 8 cells spread to the fit limit of 1,006 samples, then
+       the last one moved one sample beyond it and reported as not measured
+       with not_fit.
+   * - ``+test=repeat``
+     - ``repeat.mem``: two occasions with equal input give equal beam words and
+       energies, refused accesses during an occasion, a time-out in the second
+       burst set, and a fourth occasion equal to the first.
+   * - ``+test=beams``
+     - ``beams.mem``: a beam sweep with weak beams keeps the step at 1, and a
+       peak on an edge widens the step and recovers.
+   * - ``+test=drift``
+     - ``drift.mem``: ten occasions with a drift of 1.25 samples each, the
+       window following it, with ``SSS_OFFSET`` written below 384.
+   * - ``+test=period``
+     - ``period.mem``: a 160 ms burst-set period (1,228,800 samples) over two
+       burst sets, then a missing ``s_axis_tuser`` that ends in a time-out.
+   * - ``+test=channels``
+     - ``channels.mem``: five cells over the tap-table channels of section V.II.
+   * - ``+test=reassign,widen``
+     - ``reassign.mem``: a cell slot given a new neighbour is measured at its new
+       window with a fresh record. ``widen.mem``: a fading far cell widens and
+       is admitted again at the halved step.
+   * - ``+test=rsrp_step``
+     - ``rsrp_step.mem``: a cell lost until s = 4 is detected again at s = 4 and
+       returns to s = 1.
+   * - ``+test=backpressure``
+     - ``repeat.mem`` with ``m_rpt_tready`` low for 300 to 5,000 cycles at a
+       time. No word is lost, and each status word is held at the port until a
+       STATUS read shows busy.
+
+Every run also checks each ring slot against the slot that entered two clk_ring
+cycles earlier (other nodes' packets, lone words and data words that look like
+requests), the pass-through, ``m_rpt`` stability under back-pressure, and that
+no valid output is high while the reset behind it is asserted.
