@@ -304,11 +304,13 @@ class Case:
         for slot, identity in slots.items():
             self.load_sequence(0x100 + 32 * slot, references.sss[identity])
 
-    def occasion(self, cells, seed, timeout_burst_set=None, gap_commands=None):
+    def occasion(self, cells, seed, timeout_burst_set=None, gap_commands=None, hold_status=None):
         model = self.model
         self.occasions += 1
         self.comment((self.number << 12) | (self.occasions << 4))
         self.write(rrm.CTRL, 1)
+        if hold_status is not None:
+            self.emit(rrm.OP_HOLD_STATUS, 0, hold_status)
         burst_sets = model.occasion["burst_sets"]
         self.idle(rrm.PLAN_SAMPLES)
         time = rrm.PLAN_SAMPLES
@@ -327,6 +329,8 @@ class Case:
                 self.idle(rrm.FAST_MARGIN)
             rng = np.random.default_rng([seed, burst_set])
             time = self.burst_set(cells, rng, burst_set == burst_sets - 1)
+            if not model.busy:
+                break
         if model.busy:
             raise rrm.StimulusError("occasion has not ended after its samples")
         entry = model.history[-1]
@@ -344,6 +348,10 @@ class Case:
                 low, high = entry[phase]
                 data_ranges.append((low, high))
                 last = final and index == len(entries) - 1 and phase == "sss"
+                # Stop at the sample that saturates the counter, because it ends the occasion
+                if entry.get("saturates"):
+                    windows.append([low - rrm.FAST_MARGIN, rrm.TIME_MAX])
+                    break
                 windows.append([low - rrm.FAST_MARGIN, high if last else high + model.guard])
         merged = []
         for window in sorted(windows):
@@ -538,7 +546,7 @@ def case_repeat(context):
     else:
         raise AssertionError("repeat: no stable plan found")
 
-    case = Case("repeat", 3, "equal occasions, a time-out between them", context)
+    case = Case("repeat", 3, "equal occasions, two kinds of time-out between them", context)
     build(case, config_starts)
     first = case.occasion(cells, seed=301)
     case.check_energy()
@@ -558,6 +566,20 @@ def case_repeat(context):
     timeout = case.occasion(cells, seed=301, timeout_burst_set=1)
     case.read(rrm.OCC_COUNT)
     case.write(rrm.STATUS, 0x7E)
+
+    # Let the windows run past the end of the counter, so that capture never ends and the
+    # counter saturates. Hold the status word long enough for a phase of all four cells,
+    # which must not run, then expect the energies of the second occasion.
+    case.configure(burst_sets=1, positions=1)
+    case.write(rrm.POS_TIME, (1 << rrm.TIME_BITS) - 100 - min(config_starts))
+    saturated = case.occasion(cells, seed=302, hold_status=8000)
+    case.check_energy()
+    case.read(rrm.STATUS)
+    case.read(rrm.MEASURED)
+    case.write(rrm.STATUS, 0x7E)
+    case.write(rrm.POS_TIME, 0)
+    case.configure(burst_sets=2, positions=1)
+
     fourth = case.occasion(cells, seed=301)
     case.check_energy()
     case.read(rrm.STATUS)
@@ -568,6 +590,8 @@ def case_repeat(context):
     expect(all(beam_fields(first, cell, 0)["detected"] for cell in range(4)),
            "repeat: all cells detected")
     expect(timeout["timeout"] and len(timeout["words"]) == 1, "repeat: time-out")
+    expect(saturated["timeout"] and saturated["words"] == [rrm.status_word(
+        True, False, False, 0xF, saturated["occasion"])], "repeat: time-out at the counter's end")
     print(f"  configured starts {config_starts}", flush=True)
     return case.finish()
 

@@ -93,6 +93,7 @@ OP_COMMENT = 0x08
 OP_READ_STATUS = 0x09
 OP_FAST_IDLE = 0x0A
 OP_WRITE_STATUS = 0x0B
+OP_HOLD_STATUS = 0x0C
 OP_END = 0xFF
 
 
@@ -661,13 +662,21 @@ class Model:
                 if previous_end >= 0 and entry["pss"][0] - FAST_MARGIN <= previous_end + self.guard:
                     raise StimulusError(f"position {position} opens before the previous "
                                         f"phase has ended")
+                # A PSS capture that ends at or beyond 2^21 never ends, so the counter
+                # saturates and the occasion times out before any phase has run.
+                if entry["pss"][1] > TIME_MAX and previous_end < 0:
+                    entry["saturates"] = True
+                    positions.append(entry)
+                    previous_end = TIME_MAX
+                    break
                 if entry["sss"][1] >= TIME_MAX:
                     raise StimulusError(f"position {position} ends beyond the counter")
                 previous_end = entry["sss"][1]
             positions.append(entry)
+        occasion["saturates"] = bool(positions) and positions[-1].get("saturates", False)
         spacing = (self.sss_offset_effective + fit_limit(self.sss_offset, self.n_lanes)
                    + self.guard)
-        for position in range(1, occasion["positions"]):
+        for position in range(1, len(positions)):
             if self.pos_time[position] - self.pos_time[position - 1] < spacing:
                 raise StimulusError(f"POS_TIME[{position}] closer than {spacing} samples")
         occasion["schedule"] = positions
@@ -748,6 +757,9 @@ class Model:
                         buffer[:, time - low] = values
         self.counter = final
         if self.counter >= last_end:
+            if occasion["saturates"]:
+                self._finish(timeout=True)
+                return 0
             self._end_burst_set()
         return count - steps
 
@@ -952,6 +964,9 @@ def replay_case(path, n_lanes=16):
             word = model.energy_store[a & 0x3FF]
             if model.busy or word != b:
                 raise StimulusError(f"{where}: energy word {a} differs")
+        elif op == OP_HOLD_STATUS:
+            if b == 0:
+                raise StimulusError(f"{where}: status word held for no cycles")
         elif op == OP_END:
             if number != len(commands):
                 raise StimulusError(f"{where}: end marker before the last line")
@@ -967,7 +982,7 @@ def show_case(path):
     names = {OP_WRITE: "write", OP_READ: "read", OP_SAMPLE: "sample", OP_IDLE: "idle",
              OP_REPORT: "report", OP_WAIT: "wait", OP_ENERGY: "energy", OP_COMMENT: "section",
              OP_READ_STATUS: "read-status", OP_FAST_IDLE: "fast-idle",
-             OP_WRITE_STATUS: "write-status", OP_END: "end"}
+             OP_WRITE_STATUS: "write-status", OP_HOLD_STATUS: "hold-status", OP_END: "end"}
     for op, a, b in read_case(path):
         name = names.get(op, f"op{op:02X}")
         if op in (OP_WRITE, OP_READ, OP_READ_STATUS, OP_WRITE_STATUS):

@@ -233,6 +233,42 @@ def test_tuser_on_the_threshold_sample_starts():
     assert model.state == "run"
 
 
+def test_saturated_counter_times_out():
+    rng = np.random.default_rng(10)
+    model, pss, sss = one_cell_model(rng, start=200)
+    run_clean_occasion(model, pss, sss, 216, 40)
+    energies = model.energy(0, 0)
+    parity = model.parity
+
+    # Put the PSS segment across 2^21, so that its end is never reached
+    model.write(rrm.POS_TIME, rrm.TIME_MAX - 250)
+    model.write(rrm.CTRL, 1)
+    assert model.occasion["saturates"]
+    low, high = model.occasion["schedule"][0]["pss"]
+    assert low < rrm.TIME_MAX < high
+    model.idle(rrm.PLAN_SAMPLES)
+    model.sample(0, tuser=True)
+    model.fast_idle(low - rrm.FAST_MARGIN - 1)
+    model.idle(rrm.TIME_MAX - low + rrm.FAST_MARGIN)
+    assert model.busy
+    model.idle(1)
+    assert not model.busy
+    reports = model.pop_reports()
+    assert len(reports) == 1
+    status = rrm.decode_status_word(reports[0])
+    assert status["timeout"] and status["measured"] == 1 and not status["overrun"]
+    assert model.energy(0, 0) == energies and model.parity == parity
+
+    # A segment that ends exactly where the counter stops is not predicted
+    model.write(rrm.POS_TIME, rrm.TIME_MAX - 200 - rrm.segment_length(1) + 1)
+    try:
+        model.write(rrm.CTRL, 1)
+    except rrm.StimulusError:
+        pass
+    else:
+        raise AssertionError("segment end at 2^21 - 1 accepted")
+
+
 def test_cell_write_clears_records():
     rng = np.random.default_rng(7)
     model, pss, sss = one_cell_model(rng, start=200)

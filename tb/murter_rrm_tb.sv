@@ -294,6 +294,7 @@ module murter_rrm_tb;
     if (bb) begin
       bb_reset_events++;
       report_flush();
+      hold_status_cycles = 0;
       occasions_since_reset = 0;
       rst_bb_n = 1'b0;
     end
@@ -386,6 +387,7 @@ module murter_rrm_tb;
   int tready_run = 0;
   bit tready_level = 1'b1;
   bit hold_last = 1'b0;
+  longint unsigned hold_status_cycles = 0;
   bit last_presented = 1'b0;
   bit report_waiting = 1'b0;
   logic [63:0] report_waiting_data = '0;
@@ -481,6 +483,10 @@ module murter_rrm_tb;
     last_presented = bb_checks_armed && rst_bb_n && m_rpt_tvalid === 1'b1 && m_rpt_tlast === 1'b1;
     if (hold_last && last_presented) begin
       ready = 1'b0;
+    end
+    if (hold_status_cycles != 0 && last_presented) begin
+      ready = 1'b0;
+      hold_status_cycles--;
     end
     m_rpt_tready <= ready;
     report_waiting = 1'b0;
@@ -1190,12 +1196,16 @@ module murter_rrm_tb;
     s_axis_tuser <= 1'($urandom_range(0, 1));
   endtask
 
+  // Hold tvalid high over the whole stream instead of waking once a sample, which slows long gaps.
   task automatic samples_fast(longint unsigned count);
     sample_streams++;
-    for (longint unsigned i = 0; i < count; i++) begin
-      sample_drive('0, 1'b0, 1);
-    end
     if (count != 0) begin
+      sample_drive('0, 1'b0, 1);
+      if (count > 1) begin
+        bb_wait_until(bb_cycle + count - 1);
+        last_sample_edge = bb_cycle + 1;
+        samples_sent += count - 1;
+      end
       sample_release();
     end
     sample_streams--;
@@ -1283,7 +1293,7 @@ module murter_rrm_tb;
         8'h07: budget_ns += 6000.0;
         8'h03: budget_ns += 2.0 * SAMPLE_SPACING * bb_period_ns;
         8'h04: budget_ns += 2.0 * real'(b) * SAMPLE_SPACING * bb_period_ns;
-        8'h0A: budget_ns += 2.0 * real'(b) * bb_period_ns;
+        8'h0A, 8'h0C: budget_ns += 2.0 * real'(b) * bb_period_ns;
         8'h06: budget_ns += 1.0e6;
         8'h05, 8'h08: ;
         8'hFF: ended = 1'b1;
@@ -1324,6 +1334,7 @@ module murter_rrm_tb;
         8'h04: samples_idle(b);
         8'h0A: samples_fast(b);
         8'h05: report_expect(b);
+        8'h0C: hold_status_cycles = b;
         8'h06: begin
           wait_reports($sformatf("%s line %0d", name, line + 1));
           $display("  %s: reports complete at line %0d, %0d words so far", name, line + 1, report_words);
@@ -2046,7 +2057,8 @@ module murter_rrm_tb;
              ring_foreign_words, ring_lost_words, pt_words_checked);
   endtask
 
-  string backpressure_case = "repeat";
+  // Eight beam words an occasion fill the report FIFO, so the post-processing stalls too
+  string backpressure_case = "spread";
 
   initial begin : main
     string list;
