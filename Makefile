@@ -42,5 +42,12 @@ ci: model-test cases-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
+# Every stage from a clean checkout, the full sign-off run, then the project's own checks
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
+
 include flow/flow.mk
 -include scripts/checks.mk

@@ -54,16 +54,27 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
+# BUFx12 with M5 clock wires gives a shallower tree than the builder's default of BUFx24 everywhere
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
 
 # Routing
 export FASTROUTE_TCL = $(FLOW_DIR)route_layers.tcl
-# The kit has no antenna rules, and the check alone takes minutes at this size
+# The kit has no antenna rules, so neither router stage repairs antennas
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_guides.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)padding.tcl
 
-# Final report
+# Reports
+# The stock per-stage metrics time paths from every input, and those through the clock gates'
+# test enable do not end, so each stage writes its own report instead.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl
+
+# GDS
+# The kit ships no layout for the fakeram macros, so the GDS holds them as empty cells
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -41,15 +41,17 @@ FLOW_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/,floorplan_size.tcl floorplan.tcl 
 FLOW_PLACE_TCL := $(addprefix $(FLOW_DIR)/,scan_stitch.tcl padding.tcl place_repair.tcl report_place.tcl \
 	layout_image.tcl lib/padding.tcl lib/census.tcl lib/timing.tcl)
 FLOW_CTS_TCL := $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
-FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
-FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl)
+FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_guides.tcl padding.tcl lib/padding.tcl \
+	lib/clock.tcl)
+FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts route final clean-flow
+.PHONY: synth floorplan place cts grt route final clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
@@ -76,13 +78,37 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_SDC
 	@echo "flow: clock tree"
 	$(FLOW_ORFS) do-cts || { rm -f $@; exit 1; }
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_TCL)
-	@echo "flow: routing"
-	$(FLOW_ORFS) do-route || { rm -f $@; exit 1; }
+# The global router stops on any overflow, so detailed routing starts only from a clean global route
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_TCL)
+	@echo "flow: global routing"
+	$(FLOW_ORFS) do-5_1_grt || { rm -f $@; exit 1; }
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_TCL)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	@echo "flow: detailed routing and fill"
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || { rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_FINAL_TCL)
 	@echo "flow: final"
 	$(FLOW_ORFS) do-finish || { rm -f $@; exit 1; }
+	$(FLOW_ORFS) do-gds || { rm -f $@; exit 1; }
+	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/final.png \
+		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
+	$(call flow_timing,6_final,final,$@)
+
+# Time a database in both modes at SS and FF, one session each and side by side, so that no session
+# mixes two corners
+define flow_timing
+	@status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing_$${mode}_$${corner} \
+			NUM_CORES=1 CORNERS=$${corner} REPORT_MODE=$${mode} REPORT_ODB=$(FLOW_RESULTS)/$(1).odb \
+			REPORT_SPEF=$(FLOW_RESULTS)/$(1).spef REPORT_FILE=$(FLOW_REPORTS)/$(2)_timing_$${mode}_$${corner}.txt \
+			> /dev/null & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(FLOW_REPORTS)/$(2)_timing_*_*.txt; \
+	if [ $$status -ne 0 ]; then echo "flow: a timing session of $(1) failed"; rm -f $(3); exit 1; fi
+endef
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

@@ -1,11 +1,14 @@
 # Murter-RRM constraints (ps, fF)
 
+# Without a mode the flow is reading, and it gets the functional clocks with the shift paths timed
+set flow_run 0
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
     set mode func
+    set flow_run 1
 }
 if {$mode ni {func shift}} {
     error "murter_rrm.sdc: unknown mode $mode"
@@ -31,8 +34,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
     # Hold the scan path and the test bypasses off in the functional mode.
     set_case_analysis 0 [get_ports test_mode]
-    # Select the functional D input of every scan flop.
-    set_case_analysis 0 [get_ports scan_en]
+    if {$flow_run} {
+        # Leave scan_en free so that the flow repairs hold on the shift paths, which the functional
+        # clocks time alike. The enable itself is held constant in both sign-off modes.
+        set_false_path -from [get_ports scan_en]
+        # Drop setup from the scan inputs, which only the 10 ns shift clock times in sign-off.
+        set_false_path -setup -from [get_ports {scan_in[*]}]
+    } else {
+        # Select the functional D input of every scan flop.
+        set_case_analysis 0 [get_ports scan_en]
+    }
 } else {
     # Open the clock gate and bypass the reset synchronizers while shifting.
     set_case_analysis 1 [get_ports test_mode]
@@ -115,4 +126,11 @@ if {$mode eq "func"} {
     set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
     # Drop its hold checks too.
     set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+} else {
+    # Drop the hold checks of the functional inputs behind the clk_ring to clk_bb crossing. While
+    # shifting every scan flop samples SI, and the one scan path across the crossing passes a lockup
+    # latch and stays timed. The clk_bb tree is about 250 ps later than the clk_ring tree, so these
+    # checks would otherwise fail by that much.
+    set functional_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
+    set_false_path -hold -from [get_clocks clk_ring] -to $functional_inputs
 }

@@ -2,7 +2,7 @@
 
 # Worst slack, total negative slack and failing endpoints of one clock's path group at one corner.
 proc clock_slack_summary {scene path_delay clock} {
-    set file [file join $::env(OBJECTS_DIR) slack_$scene\_$path_delay\_$clock.txt]
+    set file [file join $::env(OBJECTS_DIR) slack_[pid]_$scene\_$path_delay\_$clock.txt]
     report_checks -path_delay $path_delay -scenes $scene -path_group $clock -group_path_count 1000000 \
         -endpoint_path_count 1 -format end > $file
     set worst ""
@@ -24,6 +24,7 @@ proc clock_slack_summary {scene path_delay clock} {
         }
     }
     close $channel
+    file delete $file
     return [list $worst $total $failing $endpoints]
 }
 
