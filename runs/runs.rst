@@ -20,7 +20,7 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - Core (um)
      - Util.
      - Cells
-   * - :doc:`first-synthesis`
+   * - ``first-synthesis.rst``
      - 16
      - synthesis
      - n/a
@@ -31,7 +31,7 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - n/a
      - n/a
      - 78,662 (72,563 logic)
-   * - :doc:`trial-placement` run 1
+   * - ``trial-placement.rst`` run 1
      - 16
      - placement
      - +32
@@ -42,7 +42,7 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - sized from synthesis
      - 48.7 %
      - not kept
-   * - :doc:`trial-placement` run 4
+   * - ``trial-placement.rst`` run 4
      - 12
      - placement
      - +70.3
@@ -53,7 +53,7 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 251.64 x 125.82
      - 51.9 %
      - 70,119
-   * - :doc:`trial-placement` run 4
+   * - ``trial-placement.rst`` run 4
      - 12
      - clock tree
      - +54.3
@@ -64,6 +64,20 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 251.64 x 125.82
      - not read
      - about 73,600
+
+   * - ``first-route.rst``
+     - 12
+     - detailed route
+     - +15.1
+     - 0
+     - -9.9
+     - 0
+     - 0 (router)
+     - 251.64 x 125.82
+     - 53.5 %
+     - 70,054
+
+The routed row's slack has parasitics estimated from placement.
 
 Runs 2 and 3 of the trial placement only tuned the outline's size and are
 described in its record.
