@@ -70,6 +70,12 @@ The project's own checks on the routed database:
    rule_report: PASS c: supply shapes, pins and cell geometry off reserved M7 tracks: 4650 M7 shapes
    rule_report: PASS c: signal wires and vias off reserved M7 tracks: 102 M7 shapes on signal nets
 
+With parasitics extracted from the routed wires by the flow's rules
+(``scripts/clock_skew.py`` as committed with this record), the skew over the
+flop and SRAM clock pins is 24.3 ps at SS, 16.9 ps at TT and 12.6 ps at FF.
+The single root clock gate sits 130 to 220 ps ahead of the registers and is
+reported, not held to the window.
+
 Three misses follow. The outline was sized from the placed area, so the tree
 and hold buffers (about 500 um2) lift utilization to 53.5 %, and the next
 sizing must count them. The die keeps the same margin on both axes, so it is

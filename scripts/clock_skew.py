@@ -11,6 +11,7 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import checklib  # noqa: E402
 
@@ -156,11 +157,16 @@ def worker(job_file):
     for index in range(int(tcl("llength $::murter_slew_limits"))):
         records.append([tcl(f"lindex [lindex $::murter_slew_limits {index}] {field}") for field in range(3)])
 
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    tcl(f"source {{{platform / 'setRC.tcl'}}}")
     if job["spef"]:
         tcl(f"read_spef {{{job['spef']}}}")
         parasitics = f"SPEF {job['spef']}"
+    elif checklib.has_routing(design.getBlock()):
+        tcl("define_process_corner -ext_model_index 0 X")
+        tcl(f"extract_parasitics -ext_model_file {{{platform / 'rcx_patterns.rules'}}}")
+        parasitics = "extracted from the routed wires with the platform's rules"
     else:
-        tcl(f"source {{{os.environ['FLOW_HOME']}/platforms/asap7/setRC.tcl}}")
         tcl("estimate_parasitics -placement")
         parasitics = "estimated from placement"
 
@@ -274,7 +280,8 @@ def main():
         verdict.failed("constraints", f"{args.sdc} does not exist")
         verdict.finish()
     verdict.step(f"parasitics: {spef}" if spef else
-                 "parasitics: no SPEF beside the database, so wire delays are estimated from placement")
+                 "parasitics: no SPEF beside the database, so they are extracted from its wires, or estimated "
+                 "from placement where it has none")
 
     with open(CONFIGURATION, "rb") as handle:
         modes = {mode["name"]: mode.get("vars", {}) for mode in tomllib.load(handle)["mode"]}

@@ -8,6 +8,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import checklib  # noqa: E402
 import utilization  # noqa: E402
@@ -321,7 +322,7 @@ def check_layers(block, tech, verdict, settings):
     high_pins = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
                  for bpin in bterm.getBPins() for box in bpin.getBoxes()
                  if box.getTechLayer().getRoutingLevel() >= top.getRoutingLevel()]
-    verdict.judge(f"layers: no signal shape or pin on {top_name} or above (pins) and above {top_name} (wires)",
+    verdict.judge(f"layers: signal wires on {top_name} or below, signal pins below {top_name}",
                   not high_signal and not high_pins,
                   f"{len(set(high_signal))} nets, {len(high_pins)} pins {' '.join(sorted(set(high_signal + high_pins))[:5])}")
 

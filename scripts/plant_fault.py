@@ -6,6 +6,7 @@ import math
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import checklib  # noqa: E402
 from checklib import Box  # noqa: E402

@@ -30,7 +30,7 @@ estimated from placement (the routed layout was not extracted).
 | clk_ring setup | 10 ns | +4,902 ps routed | first route |
 | Scan shift at 100 MHz | slack >= 0 | setup +4,843 ps, hold as func | first route |
 | Constraints, port budgets, exceptions | the specification's limits | PASS (sdc, constrained, exceptions) | `signoff run --early` on the placed database |
-| Skew within clk_bb | <= 80 ps at every corner | 57.7 ps at TT, 53.5 ps at FF, within 80 ps at SS (estimated parasitics) | `scripts/clock_skew.py`, first route |
+| Skew within clk_bb | <= 80 ps at every corner | 24.3 ps at SS, 16.9 ps at TT, 12.6 ps at FF (flop and SRAM clock pins, parasitics extracted by the script) | `scripts/clock_skew.py`, first route |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench run `+test=workload` |
 | Bench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
 | Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | `signoff run --only mutants,coverage` |
