@@ -126,11 +126,4 @@ if {$mode eq "func"} {
     set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
     # Drop its hold checks too.
     set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_bb]
-} else {
-    # Drop the hold checks of the functional inputs behind the clk_ring to clk_bb crossing. While
-    # shifting every scan flop samples SI, and the one scan path across the crossing passes a lockup
-    # latch and stays timed. The clk_bb tree is about 250 ps later than the clk_ring tree, so these
-    # checks would otherwise fail by that much.
-    set functional_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
-    set_false_path -hold -from [get_clocks clk_ring] -to $functional_inputs
 }

@@ -64,6 +64,9 @@ Open, each listed in `signoff/pending`:
   Twelve lanes, the smallest count that the specification accepts, is the
   setting nearest the plan (`runs/first-synthesis.rst`).
 - The scan shift simulation through the chains is not written yet.
+- In shift mode, hold across the clk_ring to clk_bb crossing is timed on the
+  functional D inputs, whose clock trees differ by about 250 ps. Sign-off's
+  shift-mode hold has not been run on the routed layout.
 - The bench's runs took 47 s together on a loaded machine, against the 40 s
   that the sign-off command's notes ask for.
 
