@@ -139,7 +139,7 @@ module rrm_corr_bank
   logic [7:0]  broadcast_tap;
 
   // Delay line and result chain
-  logic [23:0] delay_line [LANES];
+  logic [LANES-1:0][23:0] delay_line;
   logic [24:0] chain_i [LANES + 1];
   logic [24:0] chain_q [LANES + 1];
 

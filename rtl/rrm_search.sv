@@ -70,7 +70,7 @@ module rrm_search
   logic [63:0] lag_pair;
   logic [31:0] lag_energy;
 
-  logic [31:0] delay_line [8];
+  logic [7:0][31:0] delay_line;
   logic stage1_valid;
   logic [4:0] stage1_index;
   logic [32:0] lag_delta;
