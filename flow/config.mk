@@ -33,8 +33,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 904
 
 # Floorplan
-# Standard cells with taps as placed (build/flow/reports/place.txt); empty derives the size from the netlist
-export PLACED_CELL_AREA = 9077.4
+# Standard cells with taps at the routed layout (scripts/utilization.py); empty derives the size from the netlist
+export FINAL_CELL_AREA = 9550.5
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
@@ -50,6 +50,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)padding.tcl
 export TNS_END_PERCENT = 100
+# Repair slew and capacitance to 20 % inside the limits, because the extracted layout's slew rose up
+# to 22 % over the estimate (0.391 ns against 0.32 ns on a pass-through flop)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 

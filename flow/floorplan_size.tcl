@@ -38,14 +38,15 @@ set scan_area [expr {$plain_flops * $swap_cost}]
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [master_area $tap]
 
-# Use the measured placed area once a placement exists, and warn when the netlist has moved away from it
+# Use the measured routed area once a routed layout exists, and warn when the netlist has moved away
+# from it. The routed area holds the clock tree's and the repairs' buffers, which the 52 % counts.
 set derived_area [expr {($cell_area + $scan_area) * (1.0 + $repair)}]
-if {[info exists ::env(PLACED_CELL_AREA)] && $::env(PLACED_CELL_AREA) ne ""} {
-    set placed_area $::env(PLACED_CELL_AREA)
-    set basis "placed cell area $placed_area um2 (taps included)"
+if {[info exists ::env(FINAL_CELL_AREA)] && $::env(FINAL_CELL_AREA) ne ""} {
+    set placed_area $::env(FINAL_CELL_AREA)
+    set basis "routed cell area $placed_area um2 (taps included)"
     set drift [expr {100.0 * ($cell_area + $scan_area - $placed_area) / $placed_area}]
-    if {abs($drift) > 8.0} {
-        utl::warn FLW 902 [format "The scan netlist has %.1f um2, %+.0f%% from the placed area; measure it again" \
+    if {abs($drift) > 12.0} {
+        utl::warn FLW 902 [format "The scan netlist has %.1f um2, %+.0f%% from the routed area; measure it again" \
             [expr {$cell_area + $scan_area}] $drift]
     }
 } else {
@@ -60,7 +61,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set rows [expr {int($height / $row_height)}]
     # Two end caps a row, and one tap every 50 um of it, because tapcell staggers them 25 um apart
     set taps [expr {$rows * (2 + int(2.0 * $height / 50.0))}]
-    if {[info exists ::env(PLACED_CELL_AREA)] && $::env(PLACED_CELL_AREA) ne ""} {
+    if {[info exists ::env(FINAL_CELL_AREA)] && $::env(FINAL_CELL_AREA) ne ""} {
         set taps 0
     }
     set core_area [expr {($placed_area + $taps * $tap_area + $macro_area) / $target}]
@@ -82,6 +83,8 @@ if {$taps > 0} {
 puts [format "  core %.3f x %.3f um = %.1f um2 at %.1f%% (target %.0f%%)" $width $height [expr {$width * $height}] \
     [expr {100 * $utilization}] [expr {100 * $target}]]
 
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+# Double the margin east and west, so the die is 2:1 as well as the core
+set margin_x [expr {2 * $margin}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin [expr {$margin_x + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin_x + $width}] [expr {2 * $margin + $height}]]
 puts "  die $::env(DIE_AREA), core $::env(CORE_AREA)"

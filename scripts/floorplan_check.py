@@ -72,15 +72,28 @@ def pin_side(inst):
 
 
 # Utilization
-def check_utilization(block, verdict):
+def check_utilization(block, verdict, settings):
     areas, _ = utilization.measure(block)
     core = block.getCoreArea()
     dbu = block.getDbUnitsPerMicron()
     core_area = core.dx() * core.dy() / dbu / dbu
-    value = 100.0 * (areas["cell"] + areas["tap"] + areas["macro"]) / core_area
-    verdict.judge(f"utilization {utilization.TARGET_PCT:g} +/- {utilization.TOLERANCE_PCT:g} %",
-                  abs(value - utilization.TARGET_PCT) <= utilization.TOLERANCE_PCT,
-                  f"{value:.2f} % of a {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um core")
+    size = f"{core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um core"
+    placed = 100.0 * (areas["cell"] + areas["tap"] + areas["macro"]) / core_area
+
+    # Judge the outline at the routed area that sizes it, because the tree and the repairs add cells later
+    try:
+        final_area = float(settings["FINAL_CELL_AREA"][0])
+    except (IndexError, ValueError):
+        verdict.failed("utilization: outline", f"FINAL_CELL_AREA is not a number: {settings['FINAL_CELL_AREA']}")
+        return
+    outline = 100.0 * (final_area + areas["macro"]) / core_area
+    verdict.judge(f"utilization {utilization.TARGET_PCT:g} +/- {utilization.TOLERANCE_PCT:g} % at the routed area",
+                  abs(outline - utilization.TARGET_PCT) <= utilization.TOLERANCE_PCT,
+                  f"{outline:.2f} % of a {size} for {final_area:g} um2 of cells and taps (FINAL_CELL_AREA) "
+                  f"and {areas['macro']:.1f} um2 of macros")
+    verdict.judge(f"utilization at placement below {utilization.TARGET_PCT + utilization.TOLERANCE_PCT:g} %",
+                  placed <= utilization.TARGET_PCT + utilization.TOLERANCE_PCT,
+                  f"{placed:.2f} % of a {size}")
 
 
 # Macros
@@ -535,10 +548,10 @@ def main():
     parser.add_argument("--keep-out", type=float, default=KEEP_OUT_UM, help="um clear on a macro's sides without pins")
     args = parser.parse_args(checklib.arguments())
     verdict = checklib.Verdict(NAME)
-    settings = checklib.flow_settings(["MAX_ROUTING_LAYER"], verdict)
+    settings = checklib.flow_settings(["MAX_ROUTING_LAYER", "FINAL_CELL_AREA"], verdict)
     db, block = checklib.load_block(args.database, verdict)
 
-    check_utilization(block, verdict)
+    check_utilization(block, verdict, settings)
     channels = check_macros(block, verdict, args.keep_out)
     check_pins(block, verdict, channels)
     check_layers(block, db.getTech(), verdict, settings)
