@@ -38,8 +38,6 @@ if {$mode eq "func"} {
         # Leave scan_en free so that the flow repairs hold on the shift paths, which the functional
         # clocks time alike. The enable itself is held constant in both sign-off modes.
         set_false_path -from [get_ports scan_en]
-        # Drop setup from the scan inputs, which only the 10 ns shift clock times in sign-off.
-        set_false_path -setup -from [get_ports {scan_in[*]}]
     } else {
         # Select the functional D input of every scan flop.
         set_case_analysis 0 [get_ports scan_en]
@@ -69,27 +67,48 @@ source /opt/signoff/sdc.tcl
 set bb_outside [at_mean_arrival clk_bb]
 set ring_outside [at_mean_arrival clk_ring]
 
+# The flow holds the input ports to 25 ps more hold slack than sign-off asks, because their hold moved
+# by up to 22 ps from the global route's estimate to the extracted layout.
+set input_min [expr {$flow_run ? -25 : 0}]
+
 if {$mode eq "func"} {
     set_input_delay {*}$bb_outside -max 360 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser}]
-    set_input_delay {*}$bb_outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser}]
+    set_input_delay {*}$bb_outside -min $input_min [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser}]
 
     set_input_delay {*}$bb_outside -max 450 [get_ports {pt_in_data[*] pt_in_valid}]
-    set_input_delay {*}$bb_outside -min 0 [get_ports {pt_in_data[*] pt_in_valid}]
+    set_input_delay {*}$bb_outside -min $input_min [get_ports {pt_in_data[*] pt_in_valid}]
     set_output_delay {*}$bb_outside -max 450 [get_ports {pt_out_data[*] pt_out_valid}]
     set_output_delay {*}$bb_outside -min 0 [get_ports {pt_out_data[*] pt_out_valid}]
 
     set_input_delay {*}$bb_outside -max 410 [get_ports m_rpt_tready]
-    set_input_delay {*}$bb_outside -min 0 [get_ports m_rpt_tready]
+    set_input_delay {*}$bb_outside -min $input_min [get_ports m_rpt_tready]
     set_output_delay {*}$bb_outside -max 410 [get_ports {m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast}]
     set_output_delay {*}$bb_outside -min 0 [get_ports {m_rpt_tdata[*] m_rpt_tvalid m_rpt_tlast}]
 
     set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
-    set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+    set_input_delay {*}$ring_outside -min $input_min [get_ports {ring_in_data[*] ring_in_valid}]
     set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
     set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-    set_input_delay {*}$bb_outside -max 450 [get_ports {scan_in[*] scan_en test_mode}]
-    set_input_delay {*}$bb_outside -min 0 [get_ports {scan_in[*] scan_en test_mode}]
+    set_input_delay {*}$bb_outside -max 450 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$bb_outside -min $input_min [get_ports {scan_en test_mode}]
+
+    # Time each scan input against the clock of the flops that it feeds. The chain that holds the
+    # clk_ring flops starts in the ring node.
+    set ring_data_pins [dict create]
+    foreach pin [all_registers -clock clk_ring -data_pins] {
+        dict set ring_data_pins [get_full_name $pin] 1
+    }
+    foreach port [get_ports {scan_in[*]}] {
+        set outside $bb_outside
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[dict exists $ring_data_pins [get_full_name $pin]]} {
+                set outside $ring_outside
+            }
+        }
+        set_input_delay {*}$outside -max 450 $port
+        set_input_delay {*}$outside -min $input_min $port
+    }
     set_output_delay {*}$bb_outside -max 450 [get_ports {scan_out[*]}]
     set_output_delay {*}$bb_outside -min 0 [get_ports {scan_out[*]}]
 } else {
@@ -126,4 +145,17 @@ if {$mode eq "func"} {
     set_max_delay $bb_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_bb]
     # Drop its hold checks too.
     set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+} else {
+    # Bound the asynchronous resets as in the functional mode, because the tester holds them released
+    # while shifting.
+    set_max_delay $bb_period -ignore_clock_latency -from [get_ports {rst_bb_n rst_ring_n}]
+    # Drop their removal checks for the same reason.
+    set_false_path -hold -from [get_ports {rst_bb_n rst_ring_n}]
+
+    # Drop the hold checks from clk_ring into the D inputs of the clk_bb registers. While shifting
+    # every scan flop samples SI, so these inputs are not sampled, and the clk_bb tree's 250 ps of
+    # extra latency would fail them. The one scan path across the crossing ends on SI behind a lockup
+    # latch and stays timed, and every input port keeps its hold checks into the clk_ring registers.
+    set bb_inputs [get_pins -of_objects [all_registers -clock clk_bb] -filter "name == D"]
+    set_false_path -hold -from [get_clocks clk_ring] -to $bb_inputs
 }
