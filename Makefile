@@ -8,7 +8,7 @@ PLACED_DB := build/flow/results/asap7/murter_rrm/base/3_place.odb
 
 .PHONY: all cases cases-check model-test bench mutants ci early signoff
 
-all: final
+all: eco
 
 # Generate the bench's cases from the reference model
 cases:
@@ -37,13 +37,13 @@ early: $(PLACED_DB)
 
 # What every landing runs
 ci: model-test cases-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
 # Every stage from a clean checkout, the full sign-off run, then the project's own checks
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) check-own || status=1; \

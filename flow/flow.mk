@@ -4,6 +4,7 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD := $(FLOW_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/murter_rrm/base
+FLOW_ECO := $(FLOW_BUILD)/results/asap7/murter_rrm/eco
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_CORES ?= 8
 
@@ -45,7 +46,7 @@ FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_
 	lib/clock.tcl)
 FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts grt route final clean-flow
+.PHONY: synth floorplan place cts grt route final eco clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -54,6 +55,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
+eco: $(FLOW_ECO)/6_final.odb
 
 # Each stage reruns when its input database or its own scripts change, and a stage that fails leaves no database
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_SYNTH_TCL)
@@ -93,21 +95,39 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_S
 	$(FLOW_ORFS) do-gds || { rm -f $@; exit 1; }
 	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/final.png \
 		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
-	$(call flow_timing,6_final,final,$@)
+	$(call flow_timing,$(FLOW_RESULTS),final,$@)
 
-# Time a database in both modes at SS and FF, one session each and side by side, so that no session
-# mixes two corners
+# The ECO repairs the routed layout in a variant of its own, first at SS and then at FF, and hands it to
+# the stock final stage. Each pass loads one corner, because the port budgets' mean clock arrival mixes
+# the corners in one session and then misreads the port paths' hold by about 4 ps.
+$(FLOW_ECO)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_FINAL_TCL)
+	@echo "flow: ECO"
+	rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route.sdc
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
+		CORNERS=slow ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(FLOW_ECO)/5_4_eco_slow.odb \
+		|| { rm -f $@; exit 1; }
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast \
+		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb \
+		ECO_SDC=$(FLOW_ECO)/6_1_fill.sdc || { rm -f $@; exit 1; }
+	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || { rm -f $@; exit 1; }
+	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/eco.png \
+		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
+	$(call flow_timing,$(FLOW_ECO),eco,$@)
+
+# Time a final database in both modes at SS and FF, one session each and side by side, so that no
+# session mixes two corners
 define flow_timing
 	@status=0; \
 	for corner in slow fast; do for mode in func shift; do \
 		$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=$(2)_timing_$${mode}_$${corner} \
-			NUM_CORES=1 CORNERS=$${corner} REPORT_MODE=$${mode} REPORT_ODB=$(FLOW_RESULTS)/$(1).odb \
-			REPORT_SPEF=$(FLOW_RESULTS)/$(1).spef REPORT_FILE=$(FLOW_REPORTS)/$(2)_timing_$${mode}_$${corner}.txt \
+			NUM_CORES=1 CORNERS=$${corner} REPORT_MODE=$${mode} REPORT_ODB=$(1)/6_final.odb \
+			REPORT_SPEF=$(1)/6_final.spef REPORT_FILE=$(FLOW_REPORTS)/$(2)_timing_$${mode}_$${corner}.txt \
 			> /dev/null & \
 	done; done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat $(FLOW_REPORTS)/$(2)_timing_*_*.txt; \
-	if [ $$status -ne 0 ]; then echo "flow: a timing session of $(1) failed"; rm -f $(3); exit 1; fi
+	if [ $$status -ne 0 ]; then echo "flow: a timing session of $(2) failed"; rm -f $(3); exit 1; fi
 endef
 
 clean-flow:
