@@ -11,6 +11,7 @@
 #   check-floorplan    one macro of a pair turned to R0, clk_bb moved north, pt_out_valid moved west; and two
 #                      flops moved from scan chain 7 to chain 0 (the chains as the flow stitched them pass)
 #   check-fourstate    tests/faults/fourstate_report_valid_reset.patch drops the reset of m_rpt_tvalid
+#   check-scan         SI of the middle flops of chains 1 and 2 swapped, chain 4 stitched past its middle flop
 
 SHELL := /bin/bash
 CHECKS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
@@ -19,13 +20,15 @@ CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/murter_rrm/base
 CHECKS_PLACED_DB ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_CTS_DB ?= $(CHECKS_RESULTS)/4_cts.odb
-CHECKS_FINAL_DB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECKS_FINAL_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/asap7/murter_rrm/eco
+CHECKS_FINAL_DB ?= $(CHECKS_FINAL_RESULTS)/6_final.odb
 CHECKS_SCAN_REPORT ?= $(CHECKS_ROOT)/build/flow/reports/asap7/murter_rrm/base/scan_swap.txt
+CHECKS_SCAN_CHAINS ?= $(CHECKS_ROOT)/build/flow/reports/scan_chains.txt
 CHECKS_PYTHON ?= python3
 CHECKS_JOBS ?= 3
 CHECKS_RUN = cd $(CHECKS_ROOT) && mkdir -p $(CHECKS_BUILD) && set -o pipefail && $(CHECKS_PYTHON) $(CHECKS_DIR)
 
-.PHONY: check-rules check-utilization check-vt check-skew check-floorplan check-fourstate check-own check-faults
+.PHONY: check-rules check-utilization check-vt check-skew check-floorplan check-fourstate check-scan check-own check-faults
 
 check-rules:
 	$(CHECKS_RUN)/rule_report.py $(CHECKS_FINAL_DB) | tee $(CHECKS_BUILD)/rules.log
@@ -46,8 +49,12 @@ check-floorplan:
 check-fourstate:
 	$(CHECKS_RUN)/fourstate.py | tee $(CHECKS_BUILD)/fourstate.log
 
+# Shift every chain of the final netlist, and trace it against the chain list
+check-scan:
+	$(CHECKS_RUN)/scan_shift.py $(CHECKS_FINAL_RESULTS)/6_final.v --chains $(CHECKS_SCAN_CHAINS) | tee $(CHECKS_BUILD)/scan.log
+
 # Run every check that applies to the final layout, each to its end, and fail if one failed
-CHECKS_OWN := check-rules check-utilization check-vt check-skew check-floorplan check-fourstate
+CHECKS_OWN := check-rules check-utilization check-vt check-skew check-floorplan check-fourstate check-scan
 
 check-own:
 	@failed=""; \
@@ -67,6 +74,9 @@ define checks_expect_fail
 		echo "check-faults: $(1) failed without showing '$(3)' (log $(CHECKS_FAULTS)/$(1).log)"; exit 1; }
 	@echo "check-faults: $(1) fails: $$(grep -m1 -- "$(3)" $(CHECKS_FAULTS)/$(1).log)"
 endef
+
+# Keep the scan fault's text in a variable, because a comma in it would split the call's arguments
+CHECKS_SCAN_FAULT := trace chains 1 2 4, shift chains 1 2 4
 
 check-faults:
 	mkdir -p $(CHECKS_FAULTS)
@@ -91,4 +101,6 @@ check-faults:
 		echo "check-faults: chains as stitched do not pass (log $(CHECKS_FAULTS)/chains_good.log)"; exit 1; }
 	$(call checks_expect_fail,chains,$(CHECKS_PYTHON) $(CHECKS_DIR)/floorplan_check.py $(CHECKS_FAULTS)/chains_bad.odb --scan-report $(CHECKS_SCAN_REPORT),FAIL        scan: 8 chains)
 	$(call checks_expect_fail,fourstate,$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --patch tests/faults/fourstate_report_valid_reset.patch --output $(CHECKS_FAULTS)/fourstate,FAIL        no control output unknown)
+	$(CHECKS_RUN)/plant_fault.py scan $(CHECKS_FINAL_RESULTS)/6_final.v --chains $(CHECKS_SCAN_CHAINS)
+	$(call checks_expect_fail,scan,$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECKS_FAULTS)/scan_bad.v --chains $(CHECKS_SCAN_CHAINS) --output $(CHECKS_ROOT)/build/scan_shift/fault,$(CHECKS_SCAN_FAULT))
 	@echo "check-faults: PASS, every check fails on its planted fault"

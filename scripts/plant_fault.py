@@ -268,6 +268,46 @@ def plant_chains(block, output):
     print(f"{NAME}: {bad}: {' and '.join(moves)} moved from chain 7 to chain 0")
 
 
+def plant_scan(netlist, chain_list, output):
+    """Swap two flops' SI nets between chains 1 and 2, and make chain 4 skip one flop."""
+    import re
+    text = Path(netlist).read_text()
+    flops = {}
+    for line in Path(chain_list).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5 and fields[0].isdigit() and fields[2] == "flop":
+            flops.setdefault(int(fields[0]), []).append(fields[4])
+
+    def si_span(name):
+        """Return where the SI net of one scan flop is written, for an escaped or a plain instance name."""
+        written = re.escape("\\" + name + " ") if re.search(r"[^\w]", name) else re.escape(name) + r"\b"
+        instance = re.search(r"^\s*SDF\w+\s+" + written + r"\s*\(", text, flags=re.M)
+        if instance is None:
+            raise RuntimeError(f"scan flop {name} is not in {netlist}")
+        pin = re.compile(r"\.SI\((\\\S+ |[^\s()]+)\)").search(text, instance.end(), text.index(";", instance.end()))
+        if pin is None:
+            raise RuntimeError(f"scan flop {name} has no SI connection in {netlist}")
+        return pin.start(1), pin.end(1)
+
+    # Swap at the middle of chains 1 and 2, then skip the middle flop of chain 4
+    first = flops[1][len(flops[1]) // 2]
+    second = flops[2][len(flops[2]) // 2]
+    skipped = flops[4][len(flops[4]) // 2]
+    after = flops[4][len(flops[4]) // 2 + 1]
+    edits = {}
+    spans = {name: si_span(name) for name in (first, second, skipped, after)}
+    net = {name: text[start:end] for name, (start, end) in spans.items()}
+    edits[spans[first]] = net[second]
+    edits[spans[second]] = net[first]
+    edits[spans[after]] = net[skipped]
+    for (start, end), value in sorted(edits.items(), reverse=True):
+        text = text[:start] + value + text[end:]
+    path = output / "scan_bad.v"
+    path.write_text(text)
+    print(f"{NAME}: {path}: SI of {first} (chain 1) and {second} (chain 2) swapped, "
+          f"{after}/SI moved onto the SI net of {skipped} so that chain 4 skips it")
+
+
 def plant_clock_slew(output, limit):
     """Copy the SDC with a clock-path slew limit that the tree cannot meet."""
     path = output / "clock_slew.sdc"
@@ -278,8 +318,10 @@ def plant_clock_slew(output, limit):
 
 def main():
     parser = argparse.ArgumentParser(prog=NAME)
-    parser.add_argument("kind", choices=("rules", "utilization", "vt", "skew", "floorplan", "slew", "chains"))
-    parser.add_argument("database", nargs="?", help="the database to damage; none for slew")
+    parser.add_argument("kind", choices=("rules", "utilization", "vt", "skew", "floorplan", "slew", "chains", "scan"))
+    parser.add_argument("database", nargs="?", help="the database to damage, the netlist for scan; none for slew")
+    parser.add_argument("--chains", default=str(checklib.REPOSITORY / "build/flow/reports/scan_chains.txt"),
+                        help="chain list for the scan fault")
     parser.add_argument("--output", default=str(checklib.BUILD / "faults"))
     parser.add_argument("--stages", type=int, default=12, help="buffers in front of the flop for the skew fault")
     parser.add_argument("--limit", type=float, default=20.0, help="ps, clock-path slew limit for the slew fault")
@@ -292,6 +334,9 @@ def main():
         return
     if not args.database:
         parser.error("a database is needed")
+    if args.kind == "scan":
+        plant_scan(args.database, args.chains, output)
+        return
     checklib.ensure_openroad()
     db, block = checklib.load_block(args.database, verdict)
     if args.kind == "rules":
