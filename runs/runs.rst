@@ -77,7 +77,32 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 53.5 %
      - 70,054
 
-The routed row's slack has parasitics estimated from placement.
+   * - ``full-signoff.rst`` layout A
+     - 12
+     - GDS, full sign-off
+     - -26.8 (sign-off)
+     - -26.8
+     - -29.5 (removal, shift)
+     - 0
+     - 0
+     - 251.64 x 125.82
+     - 53.5 %
+     - 70,054
+   * - ``full-signoff.rst`` layout B
+     - 12
+     - GDS, partial sign-off
+     - +24.6 (sign-off)
+     - 0
+     - -17.1 (SS)
+     - 0
+     - 0 (router)
+     - 255.42 x 127.71
+     - 51.9 %
+     - 69,674
+
+The first-route row's slack has parasitics estimated from placement. The
+sign-off rows are the command's own figures with extracted parasitics, hold
+the worst of every mode and corner.
 
 Runs 2 and 3 of the trial placement only tuned the outline's size and are
 described in its record.

@@ -17,58 +17,69 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-Figures come from the run named in each row; the records are in `runs/`.
-The RTL is that of commit b7748cc (unchanged since). The routed layout was
-built by the flow of commit 647c48c, and the trial placement by commit
-fdbf879. Slack from the flow's own timer, one corner a session, parasitics
-estimated from placement (the routed layout was not extracted).
+The design is not signed off. The RTL is frozen at commit 2b90b36. Layout A
+is the routed, filled GDS of the flow of e622758 (RTL of 88bfc77), on which
+the first full `signoff run` was made. Layout B is the rebuild with the
+frozen RTL, the outline of 53de8f2 and the power grid of c68bf23, judged by a
+partial run with the constraints of 56b58d8. The records are
+`runs/full-signoff.rst` and `runs/runs.rst`. The 25 ps input hold margin and
+the 20 % slew margin of 56b58d8 and 53de8f2 have not been run to a layout.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +15.1 ps routed (+70.3 ps placed) | first route; trial placement run 4 |
-| clk_bb hold at SS and FF | slack >= 0 | -1.8 ps at SS (1 endpoint), -9.9 ps at FF (150 endpoints), routed | first route |
-| clk_ring setup | 10 ns | +4,902 ps routed | first route |
-| Scan shift at 100 MHz | slack >= 0 | setup +4,843 ps, hold as func | first route |
-| Constraints, port budgets, exceptions | the specification's limits | PASS (sdc, constrained, exceptions) | `signoff run --early` on the placed database |
-| Skew within clk_bb | <= 80 ps at every corner | 24.3 ps at SS, 16.9 ps at TT, 12.6 ps at FF (flop and SRAM clock pins, parasitics extracted by the script) | `scripts/clock_skew.py`, first route |
-| Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench run `+test=workload` |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +24.6 ps (TT +159.5, FF +224.0) | sign-off, layout B |
+| Hold, every mode and corner | slack >= 0 | -17.1 ps at SS, -8.4 at TT, -5.6 at FF, one port path (`scan_in[0]`) | sign-off, layout B |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,522 ps in shift at SS | sign-off, layout B |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS | sign-off, layout B |
+| Skew within clk_bb | <= 80 ps at every corner | 29.5 ps (sign-off's clock_skew figure); 45.0 / 35.0 / 29.4 ps at SS / TT / FF by `scripts/clock_skew.py` | layout B; layout A |
+| Slew, capacitance | Liberty limits | 49 pins over 0.32 ns at SS (worst 0.340 ns) | sign-off, layout B |
+| Static IR drop | <= 2 % per rail, 3.5 mW per SRAM | 1.08 % (VSS), 0.86 % (VDD); 2.80 % on layout A | sign-off, layout B |
+| Power | reported | 89.8 mW, 66.2 mW of it SRAMs | sign-off, layout B |
+| DRC, LVS, routing | clean | PASS (LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout A |
+| Equivalence, gate-level simulation | pass | PASS | sign-off, layout A |
+| RTL against the final netlist | every register proved | 220 of 9,106 registers and 56 SRAM inputs not proved (outputs 356 of 356 proved) | `rtl` check on the frozen RTL's netlist |
+| Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
 | Bench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | `signoff run --only mutants,coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (5 survivors, `runs/mutants.rst`) | `signoff run --only mutants,coverage` |
-| Scan | eight chains within one flop | 8 chains of 1,130 to 1,131 flops, 1 lockup latch | `scripts/floorplan_check.py` on the placed database |
-| Outline | 2:1 rectangle, 52 % utilization | core 251.64 x 125.82 um; 51.9 % placed, 53.5 % routed; die 1.967:1 | trial placement run 4; first route |
-| Vt mix | SLVT <= 28 % of cells | 0.50 % | `scripts/vt_mix.py`, first route |
-| Rule report | clean | padding and M7 reservation clean; 161 trunk shapes on 46 nets outside M5-M6 | `scripts/rule_report.py`, first route |
-| Routing | no overflow, no violation | no overflow, 0 router violations | first route |
-| Size | about 48,000 placed cells | 70,054 routed cells at 12 lanes | first route |
-| Static IR drop | <= 2 % per rail | not measured | |
-| DRC, LVS, power | clean | not run | |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout A |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (`runs/mutants.rst`) | sign-off, layout A |
+| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS | `scripts/floorplan_check.py`, `scripts/scan_shift.py`, layout A |
+| Outline | 2:1 rectangle, 52 % utilization | core 255.42 x 127.71 um, die 264.06 x 132.03 um (2.000:1), 51.9 % | `scripts/utilization.py`, layout B |
+| Vt mix | SLVT <= 28 % of cells | 0.47 % | `scripts/vt_mix.py`, layout B |
+| Rule report | clean | padding and M7 reservation clean; 51 trunk shapes on 17 nets outside M5-M6 | `scripts/rule_report.py`, layout B |
+| Size | about 48,000 placed cells | 69,674 placed cells at 12 lanes | sign-off, layout B |
+
+## RTL freeze
+
+The RTL is frozen at commit 2b90b36. Layout B holds 9,411.3 um2 of standard
+cells, 129.7 um2 of taps and 7,383.6 um2 of SRAMs (11 macros). At 52 %
+utilization these give a 2:1 core of 255.42 x 127.71 um (51.9 %), which the
+flow derives from the routed cell area in `flow/floorplan_size.tcl`. Both
+SRAM rows fit it with their 1 um halos and 10 um channels, which
+`scripts/floorplan_check.py` confirms on every placement (design review R12).
+After freeze an RTL change needs a reason from a report, a review or a
+failing test. The rtl check's open item is such a reason.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact model and its cases, the RTL of every
-unit at full size, the bench with all twelve runs passing, coverage and
-mutants above their bars, the constraints of both modes, the floorplan and
-scan targets, and a routed layout with setup met at SS and skew within 80 ps.
+Closed: the specification, the model and its cases, the RTL, the bench,
+coverage and mutants (both in CI), the floorplan, outline and scan targets,
+the power grid's drop, DRC, LVS, equivalence, gate-level simulation,
+structure, crossings and the constraints of both modes.
 
 Open, each listed in `signoff/pending`:
-- The design is not signed off. No full `signoff run` has been made, since
-  fill, the GDS and the ECO for the hold misses were not reached. The RTL is
-  not frozen yet.
-- Hold misses up to 9.9 ps at FF on 150 endpoints of the routed layout.
-- The trunk rule fails on 46 clock trunk nets, whose detailed routes take
-  wire below M5.
-- Utilization is 53.5 % at the routed layout against 52 %, and the die is
-  1.967:1 while the core is 2:1.
-- The placed design has about 70,000 cells against the planned 48,000.
-  Twelve lanes, the smallest count that the specification accepts, is the
-  setting nearest the plan (`runs/first-synthesis.rst`).
-- The scan shift simulation through the chains is not written yet.
-- In shift mode, hold across the clk_ring to clk_bb crossing is timed on the
-  functional D inputs, whose clock trees differ by about 250 ps. Sign-off's
-  shift-mode hold has not been run on the routed layout.
-- The bench's runs took 47 s together on a loaded machine, against the 40 s
-  that the sign-off command's notes ask for.
+- Hold misses on one input port path (-17.1 ps at SS) and 49 slew misses on
+  layout B. The flow's fixes for both have not been run to a layout.
+- The ECO stage's detailed route crashed on layout B, so `make` (which ends
+  with the ECO) fails there, and no ECO variant exists.
+- The rtl check does not prove 220 registers against the RTL.
+- The trunk rule fails on 17 clock trunk nets (51 shapes, 19.9 um on M4)
+  after three attempts.
+- No full run has been made on layout B, and none recorded with `--record`.
+- The placed design has about 70,000 cells against the planned 48,000, at
+  the smallest lane count that the specification accepts
+  (`runs/first-synthesis.rst`).
+- The bench's runs took up to 47 s together on a loaded machine, against the
+  40 s that the sign-off command's notes ask for.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -83,7 +94,7 @@ Python 3 with NumPy.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's own
 checks, regenerates the cases and compares them with the committed ones, runs
-`signoff run --only lock,design,bench,mutants`, builds the flow through
+`signoff run --only lock,design,bench,mutants,coverage`, builds the flow through
 placement, runs `signoff run --early` on the placed database, and checks the
 placed design against the floorplan and scan targets.
 
@@ -92,4 +103,6 @@ placed design against the floorplan and scan targets.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
+| `make eco` (or `make`) | the timing ECO on the routed layout, one corner a session, into the `eco` variant |
+| `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off run and the project's own checks |
