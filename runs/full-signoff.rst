@@ -124,6 +124,6 @@ load (``last_cycle``, ``fill_cycles``, ``tap_mask``) and bits written from
 generate loops (``store_read_pending``, ``store_read_data``), and the
 registers and SRAM addresses that they feed.
 
-The scan shift simulation (``scripts/scan_shift.py``) passed on layout A's
-netlist: eight chains of 1,130 and 1,131 flops, each with its listed length
-and polarity.
+The scan shift simulation (``scripts/scan_shift.py``) passed on the netlists
+of both layouts: eight chains of 1,130 and 1,131 flops, each with its listed
+length and polarity, and no unknown bit after the flush.

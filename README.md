@@ -42,7 +42,7 @@ the 20 % slew margin of 56b58d8 and 53de8f2 have not been run to a layout.
 | Bench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
 | Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout A |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (`runs/mutants.rst`) | sign-off, layout A |
-| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS | `scripts/floorplan_check.py`, `scripts/scan_shift.py`, layout A |
+| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS on both layouts | `scripts/floorplan_check.py`, `scripts/scan_shift.py`, layouts A and B |
 | Outline | 2:1 rectangle, 52 % utilization | core 255.42 x 127.71 um, die 264.06 x 132.03 um (2.000:1), 51.9 % | `scripts/utilization.py`, layout B |
 | Vt mix | SLVT <= 28 % of cells | 0.47 % | `scripts/vt_mix.py`, layout B |
 | Rule report | clean | padding and M7 reservation clean; 51 trunk shapes on 17 nets outside M5-M6 | `scripts/rule_report.py`, layout B |
