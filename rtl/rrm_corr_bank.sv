@@ -273,19 +273,24 @@ module rrm_corr_bank
       pass_cell <= upcoming_cell;
       pass_antenna <= upcoming_antenna;
       pass_code <= upcoming_code;
-      if (upcoming_code == 2'd2) begin
-        fill_cycles <= SINGLE_FILL;
-        last_cycle <= 9'(SINGLE_FILL) + 9'd63;
-        tap_mask <= 3'd1;
-      end else if (upcoming_code == 2'd1) begin
-        fill_cycles <= PAIR_FILL;
-        last_cycle <= 9'(PAIR_FILL) + 9'd127;
-        tap_mask <= 3'd3;
-      end else begin
-        fill_cycles <= PAIR_FILL;
-        last_cycle <= 9'(PAIR_FILL) + 9'd255;
-        tap_mask <= 3'd7;
-      end
+    end
+  end
+
+  // The pass's fill length, last cycle and tap spacing follow from its code alone, so they are decoded
+  // from pass_code rather than stored beside it
+  always_comb begin
+    if (pass_code == 2'd2) begin
+      fill_cycles = SINGLE_FILL;
+      last_cycle = 9'(SINGLE_FILL) + 9'd63;
+      tap_mask = 3'd1;
+    end else if (pass_code == 2'd1) begin
+      fill_cycles = PAIR_FILL;
+      last_cycle = 9'(PAIR_FILL) + 9'd127;
+      tap_mask = 3'd3;
+    end else begin
+      fill_cycles = PAIR_FILL;
+      last_cycle = 9'(PAIR_FILL) + 9'd255;
+      tap_mask = 3'd7;
     end
   end
 

@@ -105,7 +105,7 @@ module rrm_energy (
   logic [7:0]         bank_addr [4];
   logic [63:0]        bank_rdata [4];
   logic [3:0]         bank_read_pending;
-  logic [63:0]        bank_read_data [4];
+  logic [3:0][63:0]   bank_read_data;
 
   // Search and register reads
   logic               search_pending;
@@ -282,16 +282,21 @@ module rrm_energy (
       .wdata (write_data),
       .rdata (bank_rdata[bank])
     );
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bank_read_pending[bank] <= 1'b0;
-      end else begin
+  // Hold each bank's read word from the cycle after its read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_pending <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
         bank_read_pending[bank] <= bank_ce[bank] && !bank_we[bank];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
       if (bank_read_pending[bank]) begin
         bank_read_data[bank] <= bank_rdata[bank];
       end

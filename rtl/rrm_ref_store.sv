@@ -27,7 +27,7 @@ module rrm_ref_store (
   logic [7:0]    store_addr;
   logic [63:0]   store_rdata [2];
   logic [1:0]    store_read_pending;
-  logic [63:0]   store_read_data [2];
+  logic [1:0][63:0] store_read_data;
   logic          read_store_pending;
   logic          read_store;
 
@@ -58,16 +58,21 @@ module rrm_ref_store (
       .wdata (access_data),
       .rdata (store_rdata[store])
     );
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        store_read_pending[store] <= 1'b0;
-      end else begin
+  // Hold each store's read word from the cycle after its read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_read_pending <= 2'b00;
+    end else begin
+      for (int store = 0; store < 2; store++) begin
         store_read_pending[store] <= store_ce[store] && !store_we[store];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int store = 0; store < 2; store++) begin
       if (store_read_pending[store]) begin
         store_read_data[store] <= store_rdata[store];
       end

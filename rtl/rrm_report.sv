@@ -37,7 +37,6 @@ module rrm_report
   localparam int DEPTH = 8;
 
   logic [63:0] fifo_data [DEPTH];
-  logic [DEPTH-1:0] fifo_last;
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] fifo_count;
@@ -45,7 +44,6 @@ module rrm_report
   logic fifo_push;
   logic fifo_pop;
   logic [63:0] push_data;
-  logic push_last;
 
   logic status_pending;
   logic status_push;
@@ -105,12 +103,10 @@ module rrm_report
   assign status_push = status_pending && !fifo_full;
   assign fifo_push = status_push || (rec_valid && rec_ready);
   assign push_data = status_push ? status_word : beam_word;
-  assign push_last = status_push;
 
   always_ff @(posedge clk_eng) begin
     if (fifo_push) begin
       fifo_data[write_pointer] <= push_data;
-      fifo_last[write_pointer] <= push_last;
     end
   end
 
@@ -147,7 +143,8 @@ module rrm_report
       post_done <= m_rpt_tvalid && m_rpt_tready && m_rpt_tlast;
       if (fifo_pop) begin
         m_rpt_tvalid <= 1'b1;
-        m_rpt_tlast <= fifo_last[read_pointer];
+        // Only a status word, the last of an occasion, has bit 63 set
+        m_rpt_tlast <= fifo_data[read_pointer][63];
       end else if (m_rpt_tready) begin
         m_rpt_tvalid <= 1'b0;
         m_rpt_tlast <= 1'b0;
