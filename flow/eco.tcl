@@ -34,6 +34,61 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses ==
     exit
 }
 
+# The resizer judges slew on its own wire estimate, which missed a 112-load net whose far pins saw
+# 387 ps on the extracted layout of the frozen RTL (its driver 129 ps). So the slew misses are read
+# from the extracted parasitics here, and on each net the pins that miss are split off in groups of
+# at most 16, nearest in x, each behind a buffer at the group's centre.
+proc split_slow_loads {report_file} {
+    report_check_types -max_slew -violators > $report_file
+    set nets [dict create]
+    set stream [open $report_file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                error "ECO: slew miss on $name, which is not a pin of the design"
+            }
+            # A driver that misses has loads that miss too, and they are split off
+            if {[get_property $pin direction] eq "input"} {
+                dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+    }
+    close $stream
+    set block [ord::get_db_block]
+    set buffers 0
+    dict for {net pins} $nets {
+        set placed {}
+        foreach pin $pins {
+            set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+            lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+        }
+        set placed [lsort -integer -index 0 $placed]
+        set groups [expr {([llength $placed] + 15) / 16}]
+        set size [expr {([llength $placed] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $placed]} {incr first $size} {
+            set group [lrange $placed $first [expr {$first + $size - 1}]]
+            set sum_x 0
+            set sum_y 0
+            set group_pins {}
+            foreach item $group {
+                lassign $item x y pin
+                incr sum_x $x
+                incr sum_y $y
+                lappend group_pins $pin
+            }
+            set micron [$block getDbUnitsPerMicron]
+            set location [list [expr {double($sum_x) / [llength $group] / $micron}] \
+                [expr {double($sum_y) / [llength $group] / $micron}]]
+            insert_buffer -load_pins $group_pins -buffer_cell BUFx4f_ASAP7_75t_L -location $location \
+                -buffer_name eco_slew_buf -net_name eco_slew_net
+            incr buffers
+        }
+        puts "ECO: [llength $pins] load pins of $net over the slew limit, split behind $groups buffers"
+    }
+    puts "ECO: $buffers buffers split [dict size $nets] nets with slew misses"
+}
+
 # Record every cell's place and master, and lock them, so that only new and resized cells move
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -53,6 +108,7 @@ foreach inst [$block getInsts] {
 # net costs a new detailed route.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+split_slow_loads $::env(REPORTS_DIR)/eco_slew_$corner.txt
 repair_design -verbose
 repair_timing -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
 source $::env(FLOW_DIR)padding.tcl
@@ -62,9 +118,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net on a new, moved or resized cell, and on the cells within 3 um of one. The
-# router's pin access ignores the old wires of those neighbours and can otherwise find no access
-# point on a pin beside a new cell (DRT-1231).
+# Route every signal net again from its guide. The incremental detailed route, with only the nets
+# near changed cells unrouted, ended on layout B in 2,077,729 markers and a crash; routing all nets
+# from the kept guides is what the routing stage itself does.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -72,42 +128,25 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-set dirty [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach other $changed {
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] + $reach && [$box xMax] > [$other_box xMin] - $reach
-            && [$box yMin] < [$other_box yMax] + $reach && [$box yMax] > [$other_box yMin] - $reach} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] $net
-        }
-    }
-}
 puts "ECO: [llength $changed] cells new, moved or resized"
-dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+set rerouted 0
+if {[llength $changed] > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
 }
-puts "ECO: [dict size $dirty] nets routed again"
+puts "ECO: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the changed nets, unless the repair changed no cell. The router can stop on a pin that it
-# finds without an access point, on a net that the repair did not touch (DRT-1231). Drop that net's
-# wires as well and route again.
+# Route, unless the repair changed no cell. Should the router stop on a pin that it finds without an
+# access point (DRT-1231), drop that net's wires as well and route again.
 if {[llength $changed] > 0} {
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
