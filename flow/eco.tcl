@@ -24,10 +24,13 @@ set cap_misses [sta::max_capacitance_violation_count]
 puts [format "ECO at %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance misses" \
     $corner $setup_slack $hold_slack $slew_misses $cap_misses]
 
-# Hand a clean layout on unchanged
+# Hand a clean layout on unchanged. The input file is copied, because extract_parasitics has dropped
+# the router's patches from this session's database, and a database written now would lack them
+# (24,484 M2 minimum-area misses at sign-off).
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
     puts "ECO at $corner: nothing to repair"
-    orfs_write_db $::env(ECO_OUTPUT)
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    file mtime $::env(ECO_OUTPUT) [clock seconds]
     if {[info exists ::env(ECO_SDC)]} {
         orfs_write_sdc $::env(ECO_SDC)
     }

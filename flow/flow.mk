@@ -97,10 +97,10 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_S
 		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
 	$(call flow_timing,$(FLOW_RESULTS),final,$@)
 
-# The ECO repairs the routed layout in a variant of its own, first at SS and then at FF, and hands it to
-# the stock final stage. Each pass loads one corner, because the port budgets' mean clock arrival mixes
-# the corners in one session and then misreads the port paths' hold by about 4 ps.
-$(FLOW_ECO)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_FINAL_TCL)
+# The ECO repairs the routed layout in a variant of its own, first at SS and then at FF. Each pass loads
+# one corner, because the port budgets' mean clock arrival mixes the corners in one session and then
+# misreads the port paths' hold by about 4 ps.
+$(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_FINAL_TCL)
 	@echo "flow: ECO"
 	rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route.sdc
@@ -108,8 +108,14 @@ $(FLOW_ECO)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_
 		CORNERS=slow ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(FLOW_ECO)/5_4_eco_slow.odb \
 		|| { rm -f $@; exit 1; }
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast \
-		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/6_1_fill.odb \
-		ECO_SDC=$(FLOW_ECO)/6_1_fill.sdc || { rm -f $@; exit 1; }
+		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/5_5_eco_fast.odb \
+		ECO_SDC=$(FLOW_ECO)/5_5_eco_fast.sdc || { rm -f $@; exit 1; }
+
+# Then the stock final stage
+$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_5_eco_fast.odb
+	@echo "flow: final of the ECO"
+	cp $< $(FLOW_ECO)/6_1_fill.odb
+	cp $(FLOW_ECO)/5_5_eco_fast.sdc $(FLOW_ECO)/6_1_fill.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || { rm -f $@; exit 1; }
 	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/eco.png \
 		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }
