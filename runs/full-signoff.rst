@@ -1,10 +1,12 @@
-First full sign-off run
-=======================
+First full sign-off runs
+========================
 
 Layout A is the routed and filled layout of the flow of commit e622758 (RTL of
 88bfc77, trunk guides widened, core 251.64 x 125.82 um). Layout B is the
-rebuild after the fixes below, with the RTL of 2b90b36 (frozen), the outline
-of 53de8f2 and the power grid of c68bf23. Both were built with 8 threads.
+rebuild after the fixes below, with the RTL of 2b90b36, the outline of
+53de8f2 and the power grid of c68bf23. Layout C, the current one, is the
+rebuild with the RTL of e0eca29 and the ECO of e4cd994 (section "Layout C"
+at the end). All three were built with 8 threads.
 
 Full run on layout A
 --------------------
@@ -127,3 +129,98 @@ registers and SRAM addresses that they feed.
 The scan shift simulation (``scripts/scan_shift.py``) passed on the netlists
 of both layouts: eight chains of 1,130 and 1,131 flops, each with its listed
 length and polarity, and no unknown bit after the flush.
+
+Layout C
+--------
+
+The rtl check's 220 unproved registers called for one more RTL change
+(e0eca29): ``fill_cycles``, ``last_cycle`` and ``tap_mask`` are decoded from
+``pass_code`` instead of stored beside it without a reset, ``m_rpt_tlast``
+takes bit 63 of the popped word instead of a duplicate flag that synthesis
+merged with it, and the read-hold registers of the reference stores and
+energy banks are written in one block each. The bench, coverage and mutants
+passed on it (29 of 30, 17 of 20 control; ``runs/mutants.rst``), and the rtl
+check passed on its synthesis netlist before the layout was built.
+
+``make eco`` built layout C from a clean build folder with 8 threads:
+synthesis, floorplan and placement (65,695 cells after placement, setup
++40.5 ps at SS with placement parasitics), clock tree, global route with no
+overflow, detailed route in 41 minutes to 0 violations, and the final
+stage. Extraction at SS then gave -10.5 ps of setup on the
+``m_rpt_tready`` to ``m_rpt_tdata`` enable paths and 50 slew misses, all on
+one net: a BUFx10 drives 112 select pins of the report FIFO's read mux,
+129 ps at the driver and up to 387 ps at the far pins. The resizer had judged
+that net on wire load models (EST-0027) and seen nothing.
+
+The ECO (``flow/eco.tcl``, e4cd994) reads the slew misses from the extracted
+parasitics, moves the 50 missing pins behind four BUFx4f buffers of at most
+16 loads at their centres, and repairs setup (one Vt swap) and hold. It then
+routes every signal net again from its kept guide (45 minutes, 0
+violations), because the incremental route of layout B had crashed. The FF
+pass found nothing to repair and hands its input on unchanged: its first
+version wrote the database after extraction, which drops the router's
+113,865 patches, and a run on that database failed DRC (24,484 M2
+minimum-area and 24,043 V1 enclosure markers) and LVS (12 wire ends that the
+GDS stream shortened). With the patches kept, both pass.
+
+``signoff run signoff/murter_rrm.toml -j 8 --record`` on layout C took 38
+minutes. Every check passed; rtl, slack, electrical and record reported
+only that their pending rows had nothing left to hold, and those rows were
+removed. ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, layout C)
+     - SS
+     - TT
+     - FF
+   * - Setup slack, func (clk_bb)
+     - +14.0 ps
+     - +133.3 ps
+     - +195.6 ps
+   * - Hold slack, func and shift
+     - +24.1 ps
+     - +11.8 ps
+     - +4.0 ps
+   * - Setup slack, shift
+     - +4,469 ps
+     - +4,743 ps
+     - +4,872 ps
+   * - Worst setup path
+     - ``m_rpt_tready`` to ``u_report/m_rpt_tdata[35]`` D
+     -
+     -
+
+TNS is 0 in every mode and corner. Slew and capacitance pass at every
+corner. Static drop 0.86 % on VDD and 1.07 % on VSS; power 89.9 mW at TT
+on the workload run; 38,402 timed endpoints; wire length 429,360 um. DRC
+passed on 76 of the die's 378 windows, which the command draws (it judges
+none of the 42,204 markers in the 16 rules that the kit's stock blocks also
+break); LVS traces metal to the cells' pins, since the kit has no LVS deck.
+Gate-level simulation of both netlists, equivalence, the rtl check (3 of
+28,290 points resting on 20,000 random cycles), structure, crossings and
+every constraint check passed.
+
+The project's own checks (``make check-own``) on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization of the core
+     - 52.04 % (cells and taps 9,591.1 um2, SRAMs 7,383.6 um2, core 255.42 x
+       127.71 um); die 264.06 x 132.03 um, 2.000:1
+   * - clk_bb skew, SRAMs included
+     - 51.7 / 41.5 / 35.7 ps at SS / TT / FF (limit 80)
+   * - Vt mix
+     - SLVT 358 of 70,371 cells, 0.51 %
+   * - Scan shift simulation
+     - PASS, eight chains of 1,130 and 1,131 flops
+   * - Floorplan and four-state simulation
+     - PASS
+   * - Trunk rule
+     - FAIL: 53 shapes on 18 of 148 trunk nets outside M5-M6 (10.3 um on
+       M4); padding and the M7 reservation pass
+

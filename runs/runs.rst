@@ -99,6 +99,17 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 51.9 %
      - 69,674
+   * - ``full-signoff.rst`` layout C
+     - 12
+     - GDS after ECO, full sign-off
+     - +14.0 (sign-off)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (76 of 378 windows)
+     - 255.42 x 127.71
+     - 52.0 %
+     - 70,371 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

@@ -17,69 +17,73 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-The design is not signed off. The RTL is frozen at commit 2b90b36. Layout A
-is the routed, filled GDS of the flow of e622758 (RTL of 88bfc77), on which
-the first full `signoff run` was made. Layout B is the rebuild with the
-frozen RTL, the outline of 53de8f2 and the power grid of c68bf23, judged by a
-partial run with the constraints of 56b58d8. The records are
-`runs/full-signoff.rst` and `runs/runs.rst`. The 25 ps input hold margin and
-the 20 % slew margin of 56b58d8 and 53de8f2 have not been run to a layout.
+Every check of the `signoff` command passes on the current layout; the
+design is not yet signed off, because the last full run was made with
+pending rows that had nothing left to hold (they are removed), and the two
+open items below stand. The RTL's last change is e0eca29. The layout is the
+ECO layout that `make` builds with the flow of e4cd994, and its full
+`signoff run` (both modes, SS, TT and FF, 8 threads, 38 minutes) is
+recorded in `runs/full-signoff.rst` (section "Layout C"), `runs/runs.rst`
+and `runs/signoff.csv`. Figures below come from that run and from
+`make check-own` on the same layout, unless the row names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +24.6 ps (TT +159.5, FF +224.0) | sign-off, layout B |
-| Hold, every mode and corner | slack >= 0 | -17.1 ps at SS, -8.4 at TT, -5.6 at FF, one port path (`scan_in[0]`) | sign-off, layout B |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,522 ps in shift at SS | sign-off, layout B |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS | sign-off, layout B |
-| Skew within clk_bb | <= 80 ps at every corner | 29.5 ps (sign-off's clock_skew figure); 45.0 / 35.0 / 29.4 ps at SS / TT / FF by `scripts/clock_skew.py` | layout B; layout A |
-| Slew, capacitance | Liberty limits | 49 pins over 0.32 ns at SS (worst 0.340 ns) | sign-off, layout B |
-| Static IR drop | <= 2 % per rail, 3.5 mW per SRAM | 1.08 % (VSS), 0.86 % (VDD); 2.80 % on layout A | sign-off, layout B |
-| Power | reported | 89.8 mW, 66.2 mW of it SRAMs | sign-off, layout B |
-| DRC, LVS, routing | clean | PASS (LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout A |
-| Equivalence, gate-level simulation | pass | PASS | sign-off, layout A |
-| RTL against the final netlist | every register proved | 220 of 9,106 registers and 56 SRAM inputs not proved (outputs 356 of 356 proved) | `rtl` check on the frozen RTL's netlist |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +14.0 ps, TNS 0 (TT +133.3, FF +195.6) | sign-off, layout C |
+| Hold, every mode and corner | slack >= 0 | +4.0 ps at FF, +11.8 at TT, +24.1 at SS | sign-off, layout C |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,469 ps in shift at SS | sign-off, layout C |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS | sign-off, layout C |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 51.7 / 41.5 / 35.7 ps at SS / TT / FF | `scripts/clock_skew.py`, layout C |
+| Slew, capacitance | Liberty limits | PASS at every corner | sign-off, layout C |
+| Static IR drop | <= 2 % per rail | 0.86 % (VDD), 1.07 % (VSS) | sign-off, layout C |
+| Power | reported | 89.9 mW at TT on the workload run | sign-off, layout C |
+| DRC, LVS, routing | clean | PASS (DRC on 76 of the die's 378 windows, which the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout C |
+| Equivalence, gate-level simulation | pass | PASS | sign-off, layout C |
+| RTL against the final netlist | every register proved | PASS (3 of 28,290 points rest on 20,000 random cycles) | sign-off, layout C |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Bench | every run passes | 12 of 12 runs pass | `signoff run --only lock,design,bench` |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout A |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 16 of 20 (`runs/mutants.rst`) | sign-off, layout A |
-| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS on both layouts | `scripts/floorplan_check.py`, `scripts/scan_shift.py`, layouts A and B |
-| Outline | 2:1 rectangle, 52 % utilization | core 255.42 x 127.71 um, die 264.06 x 132.03 um (2.000:1), 51.9 % | `scripts/utilization.py`, layout B |
-| Vt mix | SLVT <= 28 % of cells | 0.47 % | `scripts/vt_mix.py`, layout B |
-| Rule report | clean | padding and M7 reservation clean; 51 trunk shapes on 17 nets outside M5-M6 | `scripts/rule_report.py`, layout B |
-| Size | about 48,000 placed cells | 69,674 placed cells at 12 lanes | sign-off, layout B |
+| Bench | every run passes | 12 of 12 runs pass | sign-off, layout C |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout C |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, layout C |
+| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, layout C |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, layout C |
+| Outline | 2:1 rectangle, 52 % utilization | core 255.42 x 127.71 um, die 264.06 x 132.03 um (2.000:1), 52.04 % | `scripts/utilization.py`, layout C |
+| Vt mix | SLVT <= 28 % of cells | 0.51 % | `scripts/vt_mix.py`, layout C |
+| Rule report | clean | padding and M7 reservation clean; 53 trunk shapes on 18 nets outside M5-M6 | `scripts/rule_report.py`, layout C |
+| Size | about 48,000 placed cells | 70,371 standard cells at 12 lanes | `scripts/vt_mix.py`, layout C |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b90b36. Layout B holds 9,411.3 um2 of standard
-cells, 129.7 um2 of taps and 7,383.6 um2 of SRAMs (11 macros). At 52 %
-utilization these give a 2:1 core of 255.42 x 127.71 um (51.9 %), which the
-flow derives from the routed cell area in `flow/floorplan_size.tcl`. Both
-SRAM rows fit it with their 1 um halos and 10 um channels, which
-`scripts/floorplan_check.py` confirms on every placement (design review R12).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test. The rtl check's open item is such a reason.
+The RTL was frozen at commit 2b90b36. One change followed, with its reason
+from a report: e0eca29, because the rtl check left 220 registers unproved
+(`runs/full-signoff.rst`). Layout C holds 9,591.1 um2 of standard cells and
+taps and 7,383.6 um2 of SRAMs (11 macros). At 52 % utilization these give a
+2:1 core of 255.42 x 127.71 um (52.04 %), which the flow derives from the
+routed cell area in `flow/floorplan_size.tcl`. Both SRAM rows fit it with
+their 1 um halos and 10 um channels, which `scripts/floorplan_check.py`
+confirms on every placement (design review R12). Any further RTL change
+needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification, the model and its cases, the RTL, the bench,
 coverage and mutants (both in CI), the floorplan, outline and scan targets,
-the power grid's drop, DRC, LVS, equivalence, gate-level simulation,
-structure, crossings and the constraints of both modes.
+timing in both modes at every corner, slew and capacitance, the power
+grid's drop, DRC, LVS, routing, equivalence, the rtl check, gate-level
+simulation, structure, crossings and the constraints of both modes.
 
 Open, each listed in `signoff/pending`:
-- Hold misses on one input port path (-17.1 ps at SS) and 49 slew misses on
-  layout B. The flow's fixes for both have not been run to a layout.
-- The ECO stage's detailed route crashed on layout B, so `make` (which ends
-  with the ECO) fails there, and no ECO variant exists.
-- The rtl check does not prove 220 registers against the RTL.
-- The trunk rule fails on 17 clock trunk nets (51 shapes, 19.9 um on M4)
-  after three attempts.
-- No full run has been made on layout B, and none recorded with `--record`.
+- The trunk rule fails on 18 clock trunk nets (53 shapes, 10.3 um on M4)
+  after three attempts (`scripts/rule_report.py`).
 - The placed design has about 70,000 cells against the planned 48,000, at
   the smallest lane count that the specification accepts
   (`runs/first-synthesis.rst`).
-- The bench's runs took up to 47 s together on a loaded machine, against the
-  40 s that the sign-off command's notes ask for.
+- The bench's runs took 39 s together on a lightly loaded machine and 62 s
+  inside the full run, against the 40 s that the sign-off command's notes
+  ask for.
+
+Not yet run: a full `signoff run` with no pending row holding a check, to
+show its verdict. DRC covers the windows that the command draws, not the
+whole die.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -103,6 +107,6 @@ placed design against the floorplan and scan targets.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
-| `make eco` (or `make`) | the timing ECO on the routed layout, one corner a session, into the `eco` variant |
+| `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off run and the project's own checks |
