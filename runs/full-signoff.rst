@@ -166,7 +166,10 @@ GDS stream shortened). With the patches kept, both pass.
 ``signoff run signoff/murter_rrm.toml -j 8 --record`` on layout C took 38
 minutes. Every check passed; rtl, slack, electrical and record reported
 only that their pending rows had nothing left to hold, and those rows were
-removed. ``runs/signoff.csv`` holds its figures.
+removed. ``runs/signoff.csv`` holds its figures. The next run, without
+``--record`` and with those rows gone (commit 16c9cd9, 33 minutes), ended in
+SIGNOFF PASS: 29 checks passed, record among them, and frozen, antenna,
+rebuilt, levels and faults had nothing to judge.
 
 .. list-table::
    :header-rows: 1

@@ -17,15 +17,14 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-Every check of the `signoff` command passes on the current layout; the
-design is not yet signed off, because the last full run was made with
-pending rows that had nothing left to hold (they are removed), and the two
-open items below stand. The RTL's last change is e0eca29. The layout is the
-ECO layout that `make` builds with the flow of e4cd994, and its full
-`signoff run` (both modes, SS, TT and FF, 8 threads, 38 minutes) is
-recorded in `runs/full-signoff.rst` (section "Layout C"), `runs/runs.rst`
-and `runs/signoff.csv`. Figures below come from that run and from
-`make check-own` on the same layout, unless the row names another.
+`signoff run signoff/murter_rrm.toml -j 8` ends in SIGNOFF PASS on the
+current layout (29 checks passed, 5 not applicable), a run made on commit
+16c9cd9. The RTL's last change is e0eca29. The layout is the ECO layout that
+`make` builds with the flow of e4cd994; its full run with `--record` (both
+modes, SS, TT and FF, 8 threads, 38 minutes) is in `runs/full-signoff.rst`
+(section "Layout C"), `runs/runs.rst` and `runs/signoff.csv`. Two of the
+project's own targets stay open (below). Figures come from those runs and
+from `make check-own` on the same layout, unless the row names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -81,9 +80,8 @@ Open, each listed in `signoff/pending`:
   inside the full run, against the 40 s that the sign-off command's notes
   ask for.
 
-Not yet run: a full `signoff run` with no pending row holding a check, to
-show its verdict. DRC covers the windows that the command draws, not the
-whole die.
+DRC covers the windows that the command draws (76 of the die's 378), not
+the whole die.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
