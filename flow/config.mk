@@ -33,9 +33,10 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 904
 
 # Floorplan
-# Standard cells with taps at the routed layout (scripts/utilization.py); empty derives the size from the netlist
-export FINAL_CELL_AREA = 9550.5
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)floorplan_size.tcl
+# Outline fixed at RTL freeze: a 2:1 core at 52 % utilization, with margins of 4.32 um east and west and
+# 2.16 um north and south, so the die is 2:1 as well (doc/spec.rst, Floorplan)
+export DIE_AREA = 0 0 264.06 132.03
+export CORE_AREA = 4.32 2.16 259.74 129.87
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -46,6 +47,7 @@ export POST_PDN_TCL = $(FLOW_DIR)m7_reserve.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)place_fanout.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)place_repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)padding.tcl

@@ -37,9 +37,9 @@ FLOW_OPENROAD = cd $(FLOW_BUILD) && FLOW_DIR=$(FLOW_DIR) FLOW_RESULTS=$(FLOW_RES
 FLOW_SDC := $(FLOW_DIR)/murter_rrm.sdc
 FLOW_CONFIG := $(FLOW_DIR)/config.mk
 FLOW_SYNTH_TCL := $(addprefix $(FLOW_DIR)/,report_synth.tcl lib/census.tcl)
-FLOW_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/,floorplan_size.tcl floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl \
+FLOW_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl pins.tcl pdn.tcl \
 	m7_reserve.tcl route_layers.tcl lib/tracks.tcl)
-FLOW_PLACE_TCL := $(addprefix $(FLOW_DIR)/,scan_stitch.tcl padding.tcl place_repair.tcl report_place.tcl \
+FLOW_PLACE_TCL := $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_fanout.tcl padding.tcl place_repair.tcl report_place.tcl \
 	layout_image.tcl lib/padding.tcl lib/census.tcl lib/timing.tcl)
 FLOW_CTS_TCL := $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
 FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_guides.tcl padding.tcl lib/padding.tcl \

@@ -80,17 +80,23 @@ def check_utilization(block, verdict, settings):
     size = f"{core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um core"
     placed = 100.0 * (areas["cell"] + areas["tap"] + areas["macro"]) / core_area
 
-    # Judge the outline at the routed area that sizes it, because the tree and the repairs add cells later
-    try:
-        final_area = float(settings["FINAL_CELL_AREA"][0])
-    except (IndexError, ValueError):
-        verdict.failed("utilization: outline", f"FINAL_CELL_AREA is not a number: {settings['FINAL_CELL_AREA']}")
-        return
-    outline = 100.0 * (final_area + areas["macro"]) / core_area
-    verdict.judge(f"utilization {utilization.TARGET_PCT:g} +/- {utilization.TOLERANCE_PCT:g} % at the routed area",
-                  abs(outline - utilization.TARGET_PCT) <= utilization.TOLERANCE_PCT,
-                  f"{outline:.2f} % of a {size} for {final_area:g} um2 of cells and taps (FINAL_CELL_AREA) "
-                  f"and {areas['macro']:.1f} um2 of macros")
+    # Compare the outline with the fixed setting, which the routed area at RTL freeze sized
+    def box_um(box):
+        return [round(value / dbu, 3) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+    for name, box in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", core)):
+        try:
+            expected = [round(float(value), 3) for value in settings[name]]
+        except ValueError:
+            verdict.failed(f"outline: {name}", f"{name} is not a list of numbers: {settings[name]}")
+            continue
+        verdict.judge(f"outline: {name} as set", box_um(box) == expected,
+                      f"layout {' '.join(f'{value:g}' for value in box_um(box))}, "
+                      f"setting {' '.join(f'{value:g}' for value in expected)}")
+    die = block.getDieArea()
+    aspect = die.dx() / die.dy()
+    verdict.judge(f"outline: die {utilization.ASPECT:g}:1", abs(aspect - utilization.ASPECT) <= utilization.ASPECT_TOLERANCE,
+                  f"{die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {aspect:.3f}:1")
     verdict.judge(f"utilization at placement below {utilization.TARGET_PCT + utilization.TOLERANCE_PCT:g} %",
                   placed <= utilization.TARGET_PCT + utilization.TOLERANCE_PCT,
                   f"{placed:.2f} % of a {size}")
@@ -548,7 +554,7 @@ def main():
     parser.add_argument("--keep-out", type=float, default=KEEP_OUT_UM, help="um clear on a macro's sides without pins")
     args = parser.parse_args(checklib.arguments())
     verdict = checklib.Verdict(NAME)
-    settings = checklib.flow_settings(["MAX_ROUTING_LAYER", "FINAL_CELL_AREA"], verdict)
+    settings = checklib.flow_settings(["MAX_ROUTING_LAYER", "DIE_AREA", "CORE_AREA"], verdict)
     db, block = checklib.load_block(args.database, verdict)
 
     check_utilization(block, verdict, settings)

@@ -93,3 +93,8 @@ max = 25920
 figure = "ssb_cycles_per_lane_width"
 value = "bench_ssb_cycles / bench_ssb_lane_widths"
 max = 8640
+
+# Outline fixed at RTL freeze: 2:1 core at 52 % utilization, die 264.06 x 132.03 um
+[[goal]]
+figure = "die_area_um2"
+max = 34900
