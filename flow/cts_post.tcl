@@ -222,15 +222,18 @@ if {![dict exists $heads free] || ![dict exists $heads gated]} {
     error "cts_post: clk_bb does not split into a free and a gated branch at its root"
 }
 set half_buffer 10.0
+set last_offset 0.0
 for {set stage 0} {$stage < 12} {incr stage} {
     lassign [arrival_range $gated_pins] gated_low gated_high
     lassign [arrival_range $free_pins] free_low free_high
     set offset [expr {($free_low + $free_high - $gated_low - $gated_high) / 2.0}]
     puts [format "Clock tree: SS arrivals %.1f to %.1f ps behind the clock gate, %.1f to %.1f ps on the free branch (%+.1f ps)" \
         $gated_low $gated_high $free_low $free_high $offset]
-    if {abs($offset) <= $half_buffer} {
+    # Stop once a buffer has carried the offset past zero, since the next one would only carry it back
+    if {abs($offset) <= $half_buffer || $offset * $last_offset < 0} {
         break
     }
+    set last_offset $offset
     set head [dict get $heads [expr {$offset < 0 ? "free" : "gated"}]]
     set head_pin [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
     lassign [$head getLocation] x y

@@ -111,8 +111,17 @@ $(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(
 		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/5_5_eco_fast.odb \
 		ECO_SDC=$(FLOW_ECO)/5_5_eco_fast.sdc || { rm -f $@; exit 1; }
 
+# Route the clock trunk nets again on M5-M6 with every other wire held, after the last repair
+$(FLOW_ECO)/5_6_trunk.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/route_trunks.py $(FLOW_DIR)/lib/clock.tcl
+	@echo "flow: clock trunk route"
+	mkdir -p $(FLOW_BUILD)/logs/asap7/murter_rrm/eco
+	cd $(FLOW_BUILD) && TRUNK_THREADS=$(FLOW_CORES) openroad -python -exit -no_splash -threads $(FLOW_CORES) \
+		$(FLOW_DIR)/route_trunks.py $< $@ > $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log; rm -f $@; exit 1; }
+	grep "^route_trunks:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log
+
 # Then the stock final stage
-$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_5_eco_fast.odb
+$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_6_trunk.odb
 	@echo "flow: final of the ECO"
 	cp $< $(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_ECO)/5_5_eco_fast.sdc $(FLOW_ECO)/6_1_fill.sdc
