@@ -33,56 +33,44 @@ of this on the free-running clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 20 12
+   :widths: 24 52 24
 
    * - Unit
      - Function
      - Memory
-     - Cells
    * - ``rrm_capture``
      - Sample-time counter, capture gate against the 16 bounds of one phase,
        ring writes
      - 4 x 256x64 (sample ring)
-     - 4,674
    * - ``rrm_corr_bank``, ``rrm_corr_lane``
      - Delay line, reference broadcast, N_LANES complex lanes, result chain
      - none
-     - 27,342 in 12 lanes, 4,422 shared
    * - ``rrm_ref_store``
      - PSS (3 roots) and SSS (8 cell slots) references
      - 2 x 256x64
-     - 1,396
    * - ``rrm_energy``
      - Squared magnitude and read-modify-write of the energy table
      - 4 x 256x64
-     - 6,318
    * - ``rrm_search``
      - Sliding delay window, RSRP, centroid timing
      - none
-     - 6,200
    * - ``rrm_drift``
      - Records of the last two occasions, plan and admission of the next windows
      - 1 x 128x64
-     - 6,420
    * - ``rrm_report``
      - Report words, 8-entry FIFO, ``m_rpt`` stream
      - none
-     - 3,058
    * - ``rrm_ctrl``
      - Occasion sequencer, always-on wake and clock-gate control
      - none
-     - 2,011
    * - ``rrm_regs``, ``rrm_ring_node``, ``rrm_cdc_handshake``
      - Register file (clk_bb), ring node (clk_ring) and the crossing between them
      - none
-     - 5,410
    * - ``rrm_passthru``
      - Pass-through bus, exactly two register stages
      - none
-     - 1,030
 
-The cell counts are those of the synthesized netlist at 12 lanes, buffers
-included (68,303 standard cells in all).
+The cells of each unit are counted in Size below.
 
 Every kit cell that the RTL uses sits in a wrapper: ``rrm_sram_256x64``
 (``fakeram_256x64``), ``rrm_sram_128x64`` (``fakeram7_128x64``),
@@ -102,10 +90,11 @@ budget from 12 to 24 (see Two-phase schedule). The block is built with N_LANES =
 lanes, lanes 8 to 11 are idle in the third lane-width.
 
 The lane count was set at the first synthesis to the accepted count whose placed
-cells come nearest the planned 48,000. At that synthesis a lane came to 2,273
-cells against the 1,700 planned, and the shared units to about 36,000 against
+cells come nearest the first estimate of 48,000. A lane came to 2,273 cells
+against the 1,700 estimated, and the shared units to about 36,000 against
 20,500, so no accepted count reaches 48,000. Twelve lanes, the smallest count
-accepted, come nearest.
+accepted, come nearest, and the size of the block is the one measured at 12
+lanes (see Size).
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +112,182 @@ accepted, come nearest.
      - 62,810
      - 70,119 (trial placement run 4)
      - 25,194 (``+test=workload``)
+
+Size
+----
+
+The block places 70,371 standard cells at 12 lanes, which is its size in
+place of the 48,000 first estimated. The count takes every instance of the
+final database except the 11 SRAM macros, the well taps and the FILLER and
+DECAP cells, so it includes the tie cells, the clock tree's dummy loads and
+the scan lockup latch. Together the counted cells cover 9,461.3
+um\ :sup:`2`. You can repeat the count with ``scripts/cell_census.py`` on the
+final database.
+
+Cells are counted per instance path. A unit's count holds its synthesized
+logic and the repair, hold and tie cells that the flow placed inside it. The
+estimate is the first one, made for 16 lanes and given here at 12. The
+synthesis column is the netlist at 12 lanes before placement, buffers
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 14 16
+
+   * - Unit
+     - Estimate
+     - Synthesis
+     - Placed
+     - Placed by the flow
+     - Area (um\ :sup:`2`)
+   * - ``rrm_corr_lane`` (12)
+     - 20,400
+     - 27,342
+     - 25,941
+     - 328
+     - 3,326.9
+   * - ``rrm_corr_bank`` (shared part)
+     - 1,500
+     - 4,391
+     - 4,361
+     - 308
+     - 587.5
+   * - ``rrm_capture``
+     - 2,500
+     - 4,674
+     - 4,703
+     - 379
+     - 697.8
+   * - ``rrm_ref_store``
+     - 800
+     - 1,396
+     - 1,524
+     - 280
+     - 203.3
+   * - ``rrm_energy``
+     - 4,000
+     - 6,253
+     - 6,174
+     - 328
+     - 882.1
+   * - ``rrm_search``
+     - 3,000
+     - 6,476
+     - 5,702
+     - 77
+     - 807.0
+   * - ``rrm_drift``
+     - 3,000
+     - 6,420
+     - 6,093
+     - 303
+     - 813.0
+   * - ``rrm_report``
+     - 1,200
+     - 2,866
+     - 2,623
+     - 50
+     - 386.5
+   * - ``rrm_ctrl``
+     - 800
+     - 2,011
+     - 1,862
+     - 18
+     - 247.0
+   * - ``rrm_regs``, ``rrm_ring_node``, ``rrm_cdc_handshake``
+     - 3,000
+     - 5,411
+     - 4,885
+     - 256
+     - 688.0
+   * - ``rrm_passthru``
+     - 700
+     - 1,030
+     - 1,158
+     - 128
+     - 223.1
+   * - ``rrm_reset_sync`` (2), ``rrm_clock_gate``
+     -
+     - 13
+     - 17
+     - 6
+     - 2.5
+   * - Units
+     - 40,900
+     - 68,283
+     - 65,043
+     - 2,461
+     - 8,864.7
+   * - Clock tree (947 buffers, 4 delay buffers, 710 dummy loads)
+     - 400
+     -
+     - 1,661
+     - 1,661
+     - 276.6
+   * - Hold buffers outside the units
+     - 2,000
+     -
+     - 2,155
+     - 2,155
+     - 157.1
+   * - Repair buffers outside the units
+     - 1,500
+     -
+     - 1,050
+     - 1,050
+     - 128.9
+   * - Port buffers
+     - 715
+     -
+     - 461
+     - 461
+     - 33.7
+   * - Scan lockup latch
+     -
+     -
+     - 1
+     - 1
+     - 0.2
+   * - Buffers of the synthesized top level
+     -
+     - 9
+     -
+     -
+     -
+   * - Standard cells
+     - 45,515
+     - 68,292
+     - 70,371
+     - 7,789
+     - 9,461.3
+
+Placement removed the 5,703 buffers of the synthesized netlist and rebuilt
+the buffering, so a unit can place fewer cells than it synthesized. A lane
+places 2,162 cells on average. Lane 0 synthesized to 66 cells more than the
+other eleven, which are identical, from the same RTL. In all, 2,999 hold buffers, 2,536 repair buffers and 131 tie cells were
+placed, 844 of the hold buffers inside the units.
+
+The cells that are not counted are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cell
+     - Count
+     - Area (um\ :sup:`2`)
+   * - Well taps (``TAPCELL``)
+     - 4,449
+     - 129.7
+   * - Fill (``FILLER``, ``FILLERxp5``)
+     - 55,253
+     - 1,120.1
+   * - Decap (``DECAPx1`` to ``DECAPx10``)
+     - 66,541
+     - 13,683.7
+   * - SRAM macros
+     - 11
+     - 7,383.6
 
 Quantities and units
 --------------------
