@@ -42,12 +42,14 @@ ci: model-test cases-check
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Every stage from a clean checkout, the full sign-off run, then the project's own checks
+# Every stage from a clean checkout, the full sign-off run, the project's own checks and the hand-off views
 signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) check-own || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 include flow/flow.mk
+include flow/handoff.mk
 -include scripts/checks.mk

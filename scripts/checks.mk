@@ -103,4 +103,5 @@ check-faults:
 	$(call checks_expect_fail,fourstate,$(CHECKS_PYTHON) $(CHECKS_DIR)/fourstate.py --patch tests/faults/fourstate_report_valid_reset.patch --output $(CHECKS_FAULTS)/fourstate,FAIL        no control output unknown)
 	$(CHECKS_RUN)/plant_fault.py scan $(CHECKS_FINAL_RESULTS)/6_final.v --chains $(CHECKS_SCAN_CHAINS)
 	$(call checks_expect_fail,scan,$(CHECKS_PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECKS_FAULTS)/scan_bad.v --chains $(CHECKS_SCAN_CHAINS) --output $(CHECKS_ROOT)/build/scan_shift/fault,$(CHECKS_SCAN_FAULT))
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/flow/handoff.mk handoff-faults
 	@echo "check-faults: PASS, every check fails on its planted fault"
