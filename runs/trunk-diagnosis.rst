@@ -1,0 +1,212 @@
+Clock trunk shapes outside M5-M6
+================================
+
+Layout C (flow of commit e4cd994, RTL of e0eca29) fails item a of the rule
+report. The requirement routes every clock trunk net on M5 and M6, apart from
+the via stacks that reach its pins. ``scripts/rule_report.py`` on
+``results/asap7/murter_rrm/eco/6_final.odb`` gives:
+
+.. code-block:: text
+
+   rule_report: trunk wire on M2 outside the rule: 1.7 um
+   rule_report: trunk wire on M3 outside the rule: 7.5 um
+   rule_report: trunk wire on M4 outside the rule: 10.3 um
+   rule_report: trunk wire on M7 outside the rule: 1.5 um
+   rule_report: trunk vias M3-M4 outside the rule: 3
+   rule_report: trunk vias M4-M5 outside the rule: 19
+   rule_report: trunk vias M6-M7 outside the rule: 8
+   rule_report: FAIL        a: clock trunk wire on M5-M6 only, apart from pin access: 148 trunk nets, 53 shapes outside M5-M6 and the 1 um pin reach on 18 nets
+
+The pre-ECO routed database (``base/5_route.odb``) has 37 such shapes on 13
+nets. 13 of the 19 pins that lead to a shape on layout C also lead to one
+there, so the sites follow the placement and are not noise of one route.
+
+Method
+------
+
+A diagnosis script imports the rule report's own classes and functions, walks
+the same 148 trunk nets and lists all 53 shapes. For each shape it takes the
+nearest pin of the net (instance, master, pin layer, driver or load) and tests
+what lies at that point: the M5 and M6 supply pairs (gap from the pin to the
+pair, and to the nearest strap edge), the supply via arrays, the M7
+reservation blockages and supply lines, the SRAMs and their 1 um halo, the
+padding sites next to cells with five or more signal pins, other nets' pins
+within 0.5 um, the free M5 tracks over the pin, the net's own route guides at
+the shape, and the routed wire count per gcell (0.57 um tiles). The shapes
+were then sorted by the path they form. The full per-shape table and the
+script's output are kept with the run's files, not in the repository.
+
+Cause
+-----
+
+Every shape is a short piece of routing that the detailed router placed on a
+layer next to M5-M6 because it cost the same as the trunk layers. No fixed
+obstacle explains them:
+
+- No shape lies within 2.08 um of an SRAM, so no shape is in a halo or a macro
+  channel.
+- The M7 hops sit on free tracks next to a reserved one, as every M7 shape
+  must. None is on or blocked by a reservation.
+- Padding sites are empty of cells, not of routing. The 9 shapes over a
+  padding site are not held there by it.
+- The producing pins have a median of 22 free M5 tracks out of 22 over them,
+  against 21 out of 22 for every other load pin. M5 and M6 are nearly empty
+  around the sites (a median of 0.05 and 0.02 routed segments per track in
+  the 3 x 3 gcells).
+- 52 of the 53 shapes lie where the net has no guide on that layer (for a via,
+  on both of its layers). At all 19 producing pins the guides hold an M1-M5
+  via stack in the gcell that touches the pin.
+
+The router takes the M5-M6 range only as a guide, and a guide only steers its
+cost. ``set_routing_layers -clock`` reaches the global router alone, and the
+detailed router has no per-net layer range (OpenROAD issue "Make
+set_routing_layers command control both grt and drt"). A track change, a join
+between two nearby loads, or a climb a little away from the pin is therefore
+as cheap on M3, M4 or M7 as on M5-M6, and the router takes it where the
+result happens to win.
+
+The shapes fall into four groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shapes
+     - Nets
+     - Wire (um)
+     - Vias
+     - Where it arises
+   * - M7 hop: an M6 wire changes track through M6-M7-M6
+     - 12
+     - 4
+     - M7 1.54
+     - 8 M6-M7
+     - detailed route
+   * - M4 hop: an M5 or M6 run moves sideways through M5-M4-M5
+     - 12
+     - 3
+     - M4 3.94
+     - 8 M4-M5
+     - detailed route
+   * - Load-to-load link: two loads of one net joined below M5
+     - 12
+     - 6
+     - M2 1.71, M3 6.36, M4 2.94
+     - 2 M3-M4, 2 M4-M5
+     - detailed route
+   * - Escape past 1 um: the pin climbs to M5 1.0 to 1.6 um away
+     - 17
+     - 6
+     - M3 1.17, M4 3.38
+     - 1 M3-M4, 9 M4-M5
+     - detailed route
+   * - Total
+     - 53
+     - 18
+     - M2 1.71, M3 7.53, M4 10.26, M7 1.54
+     - 30
+     -
+
+``clknet_6_10__leaf_clk_eng`` is in two groups (``clkbuf_leaf_57`` and
+``clkbuf_leaf_58`` are joined on M3-M4, and ``clkbuf_leaf_58`` also escapes
+on its own). Every pin involved is the input or output pin (M1) of a
+BUFx12_ASAP7_75t_L, apart from ``clkload120`` (INVx4_ASAP7_75t_SL).
+
+The M7 hops are vertical jogs of an M6 wire by 2 to 14 M6 tracks (0.13 to
+0.90 um). The normal jog would go down to M5. At two sites
+(``clknet_4_4_0_clk_bb_regs``, ``clknet_6_22__leaf_clk_eng``) the jog sits
+0.07 and 0.23 um from an M5 supply pair, so an M5 jog there would crowd the
+strap and its M2-M5 via stack. At the ``clknet_0_clk_ring`` site M5 carries
+0.75 routed segments per track around the jog, the most of any site. At the
+``clknet_1_0_0_clk_bb_regs`` site no local obstacle was found. The M4 hops
+are the same move one layer down. Their M4 pieces pass 0 to 0.23 um from an
+M5 supply pair at two of the three sites, while M6 above them carries at most
+0.13 routed segments per track.
+
+.. figure:: trunk-site-m7-hop.png
+
+   M7 hop of ``clknet_4_4_0_clk_bb_regs`` beside an M5 supply pair (the net
+   is highlighted, signal nets are hidden).
+
+.. figure:: trunk-site-m4-hop.png
+
+   M4 hop of ``clknet_3_1_0_clk_eng`` under an M5 supply pair, with M6 free.
+
+.. figure:: trunk-site-link.png
+
+   ``clkbuf_leaf_57`` and ``clkbuf_leaf_58`` of ``clknet_6_10__leaf_clk_eng``
+   joined on M3 and M4.
+
+Strap shadow
+------------
+
+A cell is in the shadow of the grid when one of its trunk pins lies within
+1 um in x of an M5 pair's full span, or within 1 um in y of an M6 pair's span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells with a pin on
+     - Cells
+     - In shadow
+     - In shadow, with a shape
+     - Outside, with a shape
+   * - every trunk net
+     - 994
+     - 730 (73 %)
+     - 15 (2.1 %)
+     - 4 of 264 (1.5 %)
+   * - the 18 failing nets
+     - 179
+     - 128 (72 %)
+     - 15
+     - 4 of 51
+   * - the 130 clean nets
+     - 841
+     - 623 (74 %)
+     - 0
+     - 0 of 218
+
+A cell can sit on two trunk nets, so the last two rows add up to more than
+994. Pins directly under a pair give the same picture: 213 of 994 cells, 5 of
+them with a shape. With a 5.4 um pitch, a 0.312 um M5 pair and a 0.672 um M6
+pair, a pin placed at random lies in the 1 um shadow with a probability of
+about 71 %. Shadow alone does not predict the misses, because the clean nets
+carry the same share of shadowed cells and produced nothing.
+
+Fix
+---
+
+All four groups arise in the detailed route, of the base flow and of the ECO
+alike. They support a repair step after ``detailed_route``, and not a change
+to the placement, the padding or the power grid. Only 4 of the 19 producing
+cells lie outside the shadow, about the share of any trunk cell, so moving
+cells out of the strap columns would not remove the cause, and the grid has no
+share in the links or the escapes. More guide work is not supported either,
+since the shapes already lie outside their guides.
+
+The repair step reroutes only the failing trunk nets. It drops each net's
+wire and routes it again with temporary routing obstructions on M2-M4 and M7
+over each site, leaving the pin's own gcell open on M2-M4 so that the via
+stack can still reach the M1 pin. The obstructions are removed before the
+database is written, and the rule report is run on the result. For the escape
+group the open gcell (0.57 um) keeps the climb inside the 1 um reach. For the
+hops and links the obstruction leaves only M5 and M6 for the jog or the join.
+An obstruction also binds the other nets already routed in its window, so the
+window must be cut to the tracks that they leave free, or their wires show as
+shorts and the router rips them up. Widening the 1 um pin reach of the check
+would pass the escapes and some links, but it is no fix, because the
+requirement allows via stacks only.
+A trunk-first route on M5-M6 alone was tried before and cannot reach M1 pins
+(DRT-0255), which is why the obstructions must leave the pin gcells open. The
+step has not been written or tried yet.
+
+What was run
+------------
+
+The rule report and the diagnosis script ran on layout C, the script also on
+``base/5_route.odb``. The pictures were drawn with ``openroad -gui`` on layout
+C. No flow stage, ECO or sign-off was run, so the repair above is unchecked.
+The gcell counts are routed wire segments per track, not the global router's
+capacity. The M7 jog at ``clknet_1_0_0_clk_bb_regs`` and the router's reason
+for each M4 hop were not explained beyond equal cost.
