@@ -1,5 +1,68 @@
 // Murter-RRM top-level testbench
 
+// The error bookkeeping sits in a class, because Verilator copies a module's functions into every caller and compiles
+// a class's methods once.
+class bench_verdict;
+  static int count = 0;
+  static int kinds [string];
+  static string test = "";
+
+  // Name the kind of an error by its text with every number, decimal or hex, replaced by #.
+  static function string kind_of(string text);
+    string kind;
+    int start;
+    bit digit;
+    kind = "";
+    start = 0;
+    while (start < text.len()) begin
+      int stop;
+      stop = start;
+      digit = 1'b0;
+      while (stop < text.len() && ((text[stop] >= "0" && text[stop] <= "9") || (text[stop] >= "a" && text[stop] <= "f"))) begin
+        if (text[stop] >= "0" && text[stop] <= "9") begin
+          digit = 1'b1;
+        end
+        stop++;
+      end
+      if (stop == start) begin
+        kind = {kind, text.substr(start, start)};
+        start++;
+      end else begin
+        kind = {kind, digit ? "#" : text.substr(start, stop - 1)};
+        start = stop;
+      end
+    end
+    return kind;
+  endfunction
+
+  // Print the first few errors of each kind, so that one flood does not hide the others.
+  static function void error(string text);
+    string kind;
+    count++;
+    kind = kind_of(text);
+    if (!kinds.exists(kind)) begin
+      kinds[kind] = 0;
+    end
+    kinds[kind]++;
+    if (kinds[kind] <= 4 && count <= 200) begin
+      $display("BENCH FAIL at %0.3f ns [%s]: %s", $realtime, test, text);
+    end
+  endfunction
+
+  static function void summary();
+    foreach (kinds[kind]) begin
+      $display("  %0d errors of the kind: %s", kinds[kind], kind);
+    end
+  endfunction
+
+  static function void stop(string text);
+    error(text);
+    summary();
+    $display("BENCH FAIL: stopped with %0d errors", count);
+    $finish;
+  endfunction
+endclass
+
 module murter_rrm_tb;
 
   timeunit 1ns;
@@ -55,8 +118,8 @@ module murter_rrm_tb;
   localparam int HISTORY = 16;
   localparam int TICKET_WAIT_EDGES = 5000;
 
-  // Case files
-  localparam int CASE_LINES = 1 << 20;
+  // Case files, sized near the longest case because every run clears the whole memory
+  localparam int CASE_LINES = 1 << 14;
 
   typedef enum int {
     SLOT_EMPTY,
@@ -127,51 +190,8 @@ module murter_rrm_tb;
 
   // Verdict
 
-  int error_count = 0;
-  string current_test = "";
-
-  int error_kinds [string];
-
-  // Name the kind of an error by its text with every number, decimal or hex, replaced by #.
-  function automatic string error_kind(string text);
-    string kind;
-    int start;
-    bit digit;
-    kind = "";
-    start = 0;
-    while (start < text.len()) begin
-      int stop;
-      stop = start;
-      digit = 1'b0;
-      while (stop < text.len() && ((text[stop] >= "0" && text[stop] <= "9") || (text[stop] >= "a" && text[stop] <= "f"))) begin
-        if (text[stop] >= "0" && text[stop] <= "9") begin
-          digit = 1'b1;
-        end
-        stop++;
-      end
-      if (stop == start) begin
-        kind = {kind, text.substr(start, start)};
-        start++;
-      end else begin
-        kind = {kind, digit ? "#" : text.substr(start, stop - 1)};
-        start = stop;
-      end
-    end
-    return kind;
-  endfunction
-
-  // Print the first few errors of each kind, so that one flood does not hide the others.
   function automatic void error(string text);
-    string kind;
-    error_count++;
-    kind = error_kind(text);
-    if (!error_kinds.exists(kind)) begin
-      error_kinds[kind] = 0;
-    end
-    error_kinds[kind]++;
-    if (error_kinds[kind] <= 4 && error_count <= 200) begin
-      $display("BENCH FAIL at %0.3f ns [%s]: %s", $realtime, current_test, text);
-    end
+    bench_verdict::error(text);
   endfunction
 
   function automatic string pick(bit condition, string when_true, string when_false);
@@ -181,17 +201,8 @@ module murter_rrm_tb;
     return when_false;
   endfunction
 
-  function automatic void error_summary();
-    foreach (error_kinds[kind]) begin
-      $display("  %0d errors of the kind: %s", error_kinds[kind], kind);
-    end
-  endfunction
-
   function automatic void stop_bench(string text);
-    error(text);
-    error_summary();
-    $display("BENCH FAIL: stopped with %0d errors", error_count);
-    $finish;
+    bench_verdict::stop(text);
   endfunction
 
   // Clocks
@@ -364,10 +375,9 @@ module murter_rrm_tb;
       end
     end
     next_valid = ($urandom_range(0, 3) != 0);
+    // Shift in one random word a cycle, so that every bit still changes at random for one draw instead of eight
     if (pt_mode == 0 || next_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        next_data[32 * i +: 32] = $urandom;
-      end
+      next_data = {pt_in_data[223:0], $urandom};
     end else begin
       next_data = pt_in_data;
     end
@@ -2004,7 +2014,7 @@ module murter_rrm_tb;
   int seed = 1;
 
   task automatic run_test(string name);
-    current_test = name;
+    bench_verdict::test = name;
     $display("test %s starts at %0.1f us", name, $realtime / 1000.0);
     tready_mode = 1;
     foreign_percent = 10;
@@ -2107,9 +2117,9 @@ module murter_rrm_tb;
     if (awaiting.size() != 0 || ticket_front != tickets_issued) begin
       error("ring requests are still outstanding at the end");
     end
-    if (error_count != 0) begin
-      error_summary();
-      $display("BENCH FAIL: %0d errors", error_count);
+    if (bench_verdict::count != 0) begin
+      bench_verdict::summary();
+      $display("BENCH FAIL: %0d errors", bench_verdict::count);
     end else begin
       $display("BENCH PASS");
     end
