@@ -16,6 +16,7 @@ from openroad import Design, Tech
 TRUNK_LAYERS = ("M5", "M6")
 BLOCKED_LAYERS = ("M2", "M3", "M4")
 CLOSED_LAYERS = ("M7",)
+PIN_ACCESS_SLOTS = 16
 WINDOW_UM = float(os.environ.get("TRUNK_WINDOW_UM", "0.6"))
 
 
@@ -156,11 +157,32 @@ def main():
     log(f"{len(windows)} pin windows, {len(blocked)} blockage boxes a layer on {' '.join(BLOCKED_LAYERS)}, "
         f"{' '.join(CLOSED_LAYERS)} closed")
 
+    # Wipe the pin access catalog: the instances' indices, every master pin's access points and the block's
+    # own list. The ECO's new cells have no access points, and the router's write-back of a mixed or half
+    # cleared catalog crashes (dbITerm::setAccessPoint). The router then finds access for every cell again.
+    highest = max(inst.getPinAccessIdx() for inst in block.getInsts())
+    if highest >= PIN_ACCESS_SLOTS:
+        log(f"ERROR: pin access index {highest} lies beyond the {PIN_ACCESS_SLOTS} slots that can be cleared")
+        sys.exit(1)
+    masters = {}
+    for inst in block.getInsts():
+        inst.setPinAccessIdx(-1)
+        masters[inst.getMaster().getName()] = inst.getMaster()
+    for master in masters.values():
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                for index in range(PIN_ACCESS_SLOTS):
+                    mpin.clearPinAccess(index)
+    for access_point in list(block.getAccessPoints()):
+        odb.dbAccessPoint.destroy(access_point)
+    log(f"pin access catalog wiped on {len(masters)} masters")
+
     # Route the trunk nets alone
     report = os.environ.get("TRUNK_DRC", os.path.splitext(target)[0] + "_drc.rpt")
+    end_iteration = int(os.environ.get("TRUNK_END_ITERATION", "64"))
     design.evalTclString(f"set_thread_count {threads}")
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M2-M7")
-    design.evalTclString(f"if {{[catch {{detailed_route -output_drc {report} -droute_end_iter 64 -verbose 1}} message]}} "
+    design.evalTclString(f"if {{[catch {{detailed_route -output_drc {report} -droute_end_iter {end_iteration} -verbose 1}} message]}} "
                          f"{{puts \"route_trunks: ERROR: $message\"; exit 1}}")
 
     # Lift the blockages and put the held wires back
@@ -170,6 +192,8 @@ def main():
         odb.dbSWire.destroy(swire)
         net.clearSpecial()
         if wire is not None:
+            if net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
             wire.attach(net)
         for layer, via_layer, box, congested, jumper, to_term in guides:
             guide = odb.dbGuide.create(net, layer, via_layer, odb.Rect(*box), congested)
@@ -195,7 +219,7 @@ def main():
         with open(report) as handle:
             violations = sum(1 for line in handle if line.startswith("violation type"))
     log(f"{violations} routing violations, {len(unrouted)} trunk nets without wire")
-    if violations or unrouted:
+    if violations or unrouted or end_iteration < 64:
         log(f"ERROR: the trunk route is not clean ({' '.join(unrouted[:5])})")
         sys.exit(1)
 
