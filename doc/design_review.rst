@@ -119,10 +119,10 @@ belong to ``make signoff``, which has not been run yet.
      - An outline sized from the synthesized area lands near 55 % after the scan
        swap and taps, and ten SRAMs in one south row need about 217 um.
      - Medium
-     - The outline is sized from the placed area, and the SRAMs stand in a south
-       and a north-east row, each well inside the 251.64 um width.
-     - Trial placement run 4 (51.9 %), ``flow/floorplan.tcl``, CI floorplan
-       check
+     - The outline is sized from the routed area and then fixed, and the SRAMs
+       stand in a south and a north-east row, each well inside the 255.42 um
+       width.
+     - Layout C (52.04 %), ``flow/floorplan.tcl``, CI floorplan check
    * - V1
      - A cell at three times the threshold fades until s = 4. Its pass then has
        64 taps, its energy reads 1/16, and it is never detected or narrowed

@@ -983,11 +983,12 @@ Floorplan
 
 The outline is a rectangle with a 2:1 aspect ratio, long side east-west, sized
 so that standard cells (taps included) and macros cover 52 % of the core,
-padding and fill excluded. It is sized from the placed cell area, not the
-synthesized one, because the swap to scan flops adds 0.073 um\ :sup:`2` a flop
-and taps, port buffers and repair add more. ``flow/floorplan_size.tcl`` takes
-the placed area from ``PLACED_CELL_AREA`` in ``flow/config.mk`` and derives the
-core::
+padding and fill excluded. It was sized at RTL freeze from the routed cell
+area of layout C, not the synthesized one, because the swap to scan flops adds
+0.073 um\ :sup:`2` a flop and taps, the clock tree, port buffers and repair add
+more. Since then it is a fixed setting (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config.mk``), and the specification's limits hold the die to
+34,900 um\ :sup:`2`. The core follows from::
 
     H = sqrt((cells + macros) / 0.52 / 2)    rounded to whole rows of 0.27 um
     W = 2 * H                                rounded up to whole sites of 0.054 um
@@ -1005,24 +1006,23 @@ core::
    * - ``fakeram7_128x64`` (1)
      - 16.72 x 21.6 um
      - 361.2 um\ :sup:`2`
-   * - Standard cells with taps, 70,119 placed (trial placement run 4)
+   * - Standard cells with taps, routed (layout C)
      -
-     - 9,056.3 um\ :sup:`2`
+     - 9,550.5 um\ :sup:`2`
    * - Cells and macros
      -
-     - 16,439.8 um\ :sup:`2`
-   * - Core, 466 rows
-     - 251.64 x 125.82 um
-     - 31,661.3 um\ :sup:`2`
+     - 16,934.1 um\ :sup:`2`
+   * - Core, 473 rows
+     - 255.42 x 127.71 um
+     - 32,619.7 um\ :sup:`2`
    * - Utilization
      -
      - 51.9 %
 
-The core was derived from the 9,077.4 um\ :sup:`2` in ``PLACED_CELL_AREA``. The
-9,056.3 um\ :sup:`2` that run 4 placed gives the same core after the rounding to
-rows. The core stands 2.16 um
-inside a die of 255.96 x 130.14 um. Coordinates below are in um from the core's
-south-west corner.
+The core stands 4.32 um inside the die's east and west edges and 2.16 um
+inside its north and south edges, so the die of 264.06 x 132.03 um
+(34,863.8 um\ :sup:`2`) is 2:1 as well. Coordinates below are in um from the
+core's south-west corner.
 
 Macros
 ------
@@ -1049,20 +1049,20 @@ placer's logic out and leaves the space to repair.
      - 0 to 42.0
    * -
      - PSS and SSS stores (one pair), centred on the core
-     - 104.11 to 147.54
+     - 106.00 to 149.43
      - 0 to 42.0
    * - North
      - Drift store, directly west of the energy banks
-     - 148.01 to 164.73
-     - 104.21 to 125.81
+     - 151.79 to 168.51
+     - 106.08 to 127.68
    * -
      - Four energy banks (two pairs), at the east edge
-     - 164.75 to 251.61
-     - 83.81 to 125.81
+     - 168.53 to 255.39
+     - 85.68 to 127.68
 
 The south row is flush with the core's south edge, which lies on both the rows
-and the 0.048 um M4 grid of the SRAM pins. The north row stands 0.012 um below
-the north edge, and the energy banks 0.03 um short of the east edge, because the
+and the 0.048 um M4 grid of the SRAM pins. The north row stands 0.03 um below
+the north edge, and the energy banks 0.35 um short of the east edge, because the
 macros are snapped to the M4 grid and to the sites.
 
 Both rows fit the core width with their halos:
@@ -1078,16 +1078,16 @@ Both rows fit the core width with their halos:
    * - South
      - 3 pairs, 3 x 43.43 = 130.29 um
      - 132.29 um
-     - 119.35 um
+     - 123.13 um
    * - North
      - 2 pairs and the drift store, 2 x 43.43 + 16.72 = 103.58 um
      - 105.58 um
-     - 146.06 um
+     - 149.84 um
 
-As placed, 15.25 um lie between the halos of the ring banks and the reference
-stores, 103.10 um of the width stay free east of the south row's halo and
-147.01 um west of the north row's. The rows share no x range outside their
-halos, and 41.81 um lie between them in y (39.81 um between the halos).
+As placed, 17.14 um lie between the halos of the ring banks and the reference
+stores, 104.99 um of the width stay free east of the south row's halo and
+150.79 um west of the north row's. The rows share no x range outside their
+halos, and 43.68 um lie between them in y (41.68 um between the halos).
 
 Placement regions
 -----------------
