@@ -120,8 +120,17 @@ $(FLOW_ECO)/5_6_trunk.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/route_trunks
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log; rm -f $@; exit 1; }
 	grep "^route_trunks:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log
 
+# Bring late port registers back into the window round the mean arrival, by the SLVT twin of their leaf
+# buffer, whose footprint and pins are the same, so no wire changes
+$(FLOW_ECO)/5_7_skew.odb: $(FLOW_ECO)/5_6_trunk.odb $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/port_skew_apply.tcl
+	@echo "flow: port register skew"
+	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/port_skew.tcl RUN_LOG_NAME_STEM=5_7_skew \
+		CORNERS=slow SKEW_INPUT=$< SKEW_SWAPS=$(FLOW_ECO)/skew_swaps.txt || { rm -f $@; exit 1; }
+	cd $(FLOW_BUILD) && SKEW_INPUT=$< SKEW_SWAPS=$(FLOW_ECO)/skew_swaps.txt SKEW_OUTPUT=$@ \
+		openroad -no_init -exit -threads 1 $(FLOW_DIR)/port_skew_apply.tcl || { rm -f $@; exit 1; }
+
 # Then the stock final stage
-$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_6_trunk.odb
+$(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_7_skew.odb
 	@echo "flow: final of the ECO"
 	cp $< $(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_ECO)/5_5_eco_fast.sdc $(FLOW_ECO)/6_1_fill.sdc
