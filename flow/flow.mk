@@ -46,7 +46,7 @@ FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_
 	lib/clock.tcl)
 FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts grt route final eco clean-flow
+.PHONY: synth floorplan place cts grt route final eco trunk-route clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -111,7 +111,11 @@ $(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(
 		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/5_5_eco_fast.odb \
 		ECO_SDC=$(FLOW_ECO)/5_5_eco_fast.sdc || { rm -f $@; exit 1; }
 
-# Route the clock trunk nets again on M5-M6 with every other wire held, after the last repair
+# Route the clock trunk nets again on M5-M6 with every other wire held. The step meets the trunk rule
+# but breaks end-of-line and corner spacing rules against the held wires, so the final layout does not
+# take it (runs/trunk-diagnosis.rst); make trunk-route builds it beside the ECO for that record.
+trunk-route: $(FLOW_ECO)/5_6_trunk.odb
+
 $(FLOW_ECO)/5_6_trunk.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/route_trunks.py $(FLOW_DIR)/lib/clock.tcl
 	@echo "flow: clock trunk route"
 	mkdir -p $(FLOW_BUILD)/logs/asap7/murter_rrm/eco
@@ -122,7 +126,7 @@ $(FLOW_ECO)/5_6_trunk.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/route_trunks
 
 # Bring late port registers back into the window round the mean arrival, by the SLVT twin of their leaf
 # buffer, whose footprint and pins are the same, so no wire changes
-$(FLOW_ECO)/5_7_skew.odb: $(FLOW_ECO)/5_6_trunk.odb $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/port_skew_apply.tcl
+$(FLOW_ECO)/5_7_skew.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/port_skew_apply.tcl
 	@echo "flow: port register skew"
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/port_skew.tcl RUN_LOG_NAME_STEM=5_7_skew \
 		CORNERS=slow SKEW_INPUT=$< SKEW_SWAPS=$(FLOW_ECO)/skew_swaps.txt || { rm -f $@; exit 1; }
