@@ -18,6 +18,12 @@ names:
 * the SRAM run, recorded in the run record "SRAM paths on the typical view",
   which timed every SRAM path of layout C with sign-off's inputs
 
+The hand-off views come from layout D, the release layout, which has the same
+outline, macro places, pins and power grid as layout C. Its timing differs by
+a few picoseconds: the sign-off run on layout D gives clk_bb a mean register
+arrival of 332.5 / 245.4 / 195.9 ps at SS / TT / FF, setup slack +10.5 ps at
+SS and hold slack +4.5 ps at FF (run record "Clean-checkout sign-off").
+
 Hand-off views
 ==============
 

@@ -116,8 +116,9 @@ lanes (see Size).
 Size
 ----
 
-The block places 70,371 standard cells at 12 lanes, which is its size in
-place of the 48,000 first estimated. The count takes every instance of the
+The block places 70,371 standard cells at 12 lanes on layout C, which is its
+size in place of the 48,000 first estimated. Layout D, the release layout,
+places 70,744, which the fan-out limit at placement accounts for. The count takes every instance of the
 final database except the 11 SRAM macros, the well taps and the FILLER and
 DECAP cells, so it includes the tie cells, the clock tree's dummy loads and
 the scan lockup latch. Together the counted cells cover 9,461.3

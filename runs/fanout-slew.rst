@@ -78,7 +78,7 @@ backstop.
      - 38 nets, 91 buffers in 60 nets (with 22 slew repairs)
    * - ECO slew misses at SS on the extracted layout
      - 50, all on ``u_report/net6936``
-     - see below
+     - 0 (the ECO had nothing to repair)
 
 The figures of the second column come from the placement log of the
 clean-checkout build (``3_4_place_resized.log``: RSZ-0035 "Found 38 fanout

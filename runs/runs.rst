@@ -110,6 +110,28 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.0 %
      - 70,371 (taps aside)
+   * - ``clean-signoff.rst`` layout D1 (trunk step)
+     - 12
+     - GDS after trunk step, sign-off stopped
+     - +5.0 (ECO, SS)
+     - 0
+     - +4.1 (FF, flow)
+     - 0
+     - 28 markers (sign-off routing and DRC)
+     - 255.42 x 127.71
+     - 52.2 %
+     - not counted
+   * - ``clean-signoff.rst`` layout D
+     - 12
+     - GDS after ECO, full sign-off, release
+     - +10.5 (sign-off)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 (76 of 378 windows)
+     - 255.42 x 127.71
+     - 52.15 %
+     - 70,744 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

@@ -178,35 +178,64 @@ Fix
 ---
 
 All four groups arise in the detailed route, of the base flow and of the ECO
-alike. They support a repair step after ``detailed_route``, and not a change
-to the placement, the padding or the power grid. Only 4 of the 19 producing
-cells lie outside the shadow, about the share of any trunk cell, so moving
-cells out of the strap columns would not remove the cause, and the grid has no
-share in the links or the escapes. More guide work is not supported either,
-since the shapes already lie outside their guides.
-
-The repair step reroutes only the failing trunk nets. It drops each net's
-wire and routes it again with temporary routing obstructions on M2-M4 and M7
-over each site, leaving the pin's own gcell open on M2-M4 so that the via
-stack can still reach the M1 pin. The obstructions are removed before the
-database is written, and the rule report is run on the result. For the escape
-group the open gcell (0.57 um) keeps the climb inside the 1 um reach. For the
-hops and links the obstruction leaves only M5 and M6 for the jog or the join.
-An obstruction also binds the other nets already routed in its window, so the
-window must be cut to the tracks that they leave free, or their wires show as
-shorts and the router rips them up. Widening the 1 um pin reach of the check
-would pass the escapes and some links, but it is no fix, because the
+alike. They support a step after ``detailed_route``, and not a change to the
+placement, the padding or the power grid. Only 4 of the 19 producing cells
+lie outside the shadow, about the share of any trunk cell, so moving cells out
+of the strap columns would not remove the cause, and the grid has no share in
+the links or the escapes. More guide work is not supported either, since the
+shapes already lie outside their guides. Widening the 1 um pin reach of the
+check would pass the escapes and some links, but it is no fix, because the
 requirement allows via stacks only.
-A trunk-first route on M5-M6 alone was tried before and cannot reach M1 pins
-(DRT-0255), which is why the obstructions must leave the pin gcells open. The
-step has not been written or tried yet.
+
+``flow/route_trunks.py`` is that step. It holds every other signal net as
+special wiring (its wire detached and kept, its guides set aside), blocks M2
+to M4 outside a 0.6 um window round each trunk pin and closes M7, routes the
+148 trunk nets alone and puts the held wiring back unchanged. The first
+version crashed in the router's write-back (``dbITerm::setAccessPoint``)
+until the whole pin access catalog was wiped first.
+
+Result
+------
+
+On the clean-checkout layout (``runs/clean-signoff.rst``, step 1) the step
+routed the trunk in 23 minutes to 0 violations, and the rule report fell from
+52 shapes on 21 nets (the same layout without the step, which is the final
+layout D) to 16 shapes on 4 nets:
+
+.. code-block:: text
+
+   rule_report: trunk wire on M3 outside the rule: 1.3 um
+   rule_report: trunk wire on M4 outside the rule: 1.1 um
+   rule_report: trunk vias M4-M5 outside the rule: 10
+   rule_report: FAIL  a: clock trunk wire on M5-M6 only, apart from pin access:
+                148 trunk nets, 16 shapes outside M5-M6 and the 1 um pin reach on 4 nets
+
+M7 was gone. The shapes left are M4 hops inside the open window of another
+trunk net's pin: ``clknet_5_26_0_clk_eng`` hops at (154.0, 94.6) um in the
+window of ``clkbuf_leaf_304_clk_eng/A``, a pin of ``clknet_6_52__leaf_clk_eng``.
+A second pass that routes each such net again with only its own windows open
+was written (b37d18f) but not run to its end.
+
+Sign-off then failed the layout on routing and DRC (``runs/clean-signoff.rst``,
+step 2): 22 routing markers (corner spacing on M3 and M4, end-of-line keep-out
+on M2 to M4, end-of-line spacing on M3 and M4) and 6 M3.S.6 corner-to-corner
+markers, each between a rerouted trunk wire and a held wire. The router judges
+special wiring by fewer rules than signal wiring, so the held wires did not
+stand for the real ones. The final layout therefore does not take the step,
+and ``make trunk-route`` builds it beside the ECO for this record only.
+
+The trunk rule stays open, with the figures of the final layout in
+``signoff/pending``. A fix that would hold the other wires as signal wiring
+needs a router that routes a chosen set of nets and keeps the rest, which
+this OpenROAD's ``detailed_route`` does not offer.
 
 What was run
 ------------
 
 The rule report and the diagnosis script ran on layout C, the script also on
 ``base/5_route.odb``. The pictures were drawn with ``openroad -gui`` on layout
-C. No flow stage, ECO or sign-off was run, so the repair above is unchecked.
-The gcell counts are routed wire segments per track, not the global router's
-capacity. The M7 jog at ``clknet_1_0_0_clk_bb_regs`` and the router's reason
-for each M4 hop were not explained beyond equal cost.
+C. The trunk step ran on layout C's ECO database (to 0 violations before the
+write-back crash was fixed) and on the clean-checkout layout. The gcell counts
+are routed wire segments per track, not the global router's capacity. The M7
+jog at ``clknet_1_0_0_clk_bb_regs`` and the router's reason for each M4 hop
+were not explained beyond equal cost.

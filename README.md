@@ -17,71 +17,115 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-`signoff run signoff/murter_rrm.toml -j 8` ends in SIGNOFF PASS on the
-current layout (29 checks passed, 5 not applicable), a run made on commit
-16c9cd9. The RTL's last change is e0eca29. The layout is the ECO layout that
-`make` builds with the flow of e4cd994; its full run with `--record` (both
-modes, SS, TT and FF, 8 threads, 38 minutes) is in `runs/full-signoff.rst`
-(section "Layout C"), `runs/runs.rst` and `runs/signoff.csv`. Two of the
-project's own targets stay open (below). Figures come from those runs and
-from `make check-own` on the same layout, unless the row names another.
+The figures below come from layout D, built by `make signoff` from a clean
+checkout into an empty build folder with 8 threads (`runs/clean-signoff.rst`).
+The run began on commit a6a1ca1 and went on, in the same build folder, with
+the trunk route and the port skew step of 206b09b; the commits after it
+change documents only. Its sign-off run, `signoff run
+signoff/murter_rrm.toml -j 8`, ended in SIGNOFF PASS (28 checks passed, 6 not
+applicable, 33 minutes). The project's own rule report fails on the clock
+trunk layers, so the block is not signed off (see below). Figures that rest on
+the SRAMs' typical-only Liberty view are estimates (`runs/sram-typical.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +14.0 ps, TNS 0 (TT +133.3, FF +195.6) | sign-off, layout C |
-| Hold, every mode and corner | slack >= 0 | +4.0 ps at FF, +11.8 at TT, +24.1 at SS | sign-off, layout C |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,469 ps in shift at SS | sign-off, layout C |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS | sign-off, layout C |
-| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 51.7 / 41.5 / 35.7 ps at SS / TT / FF | `scripts/clock_skew.py`, layout C |
-| Slew, capacitance | Liberty limits | PASS at every corner | sign-off, layout C |
-| Static IR drop | <= 2 % per rail | 0.86 % (VDD), 1.07 % (VSS) | sign-off, layout C |
-| Power | reported | 89.9 mW at TT on the workload run | sign-off, layout C |
-| DRC, LVS, routing | clean | PASS (DRC on 76 of the die's 378 windows, which the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout C |
-| Equivalence, gate-level simulation | pass | PASS | sign-off, layout C |
-| RTL against the final netlist | every register proved | PASS (3 of 28,290 points rest on 20,000 random cycles) | sign-off, layout C |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +10.5 ps, TNS 0 (TT +132.8, FF +195.7) | sign-off, layout D |
+| Hold, every mode and corner | slack >= 0 | +4.5 ps at FF, +12.0 at TT, +25.7 at SS | sign-off, layout D |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,413 ps in shift at SS | sign-off, layout D |
+| SRAM paths (estimates) | slack >= 0 | SS setup +283.7 ps into an SRAM, FF hold +5.7 ps into an SRAM | `runs/sram-typical.rst`, layout C |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 40.6 ps of 45.2 | sign-off, layout D |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 68.1 / 53.6 / 45.8 ps at SS / TT / FF | `scripts/clock_skew.py`, layout D |
+| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, layout D |
+| Static IR drop | <= 2 % per rail | 1.07 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, layout D |
+| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, layout D |
+| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout D |
+| Equivalence, gate-level simulation, rtl check | pass | PASS | sign-off, layout D |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Bench | every run passes | 12 of 12 runs pass | sign-off, layout C |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout C |
-| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, layout C |
-| Scan | eight chains within one flop, shifted through | 8 chains of 1,130 to 1,131 flops, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, layout C |
-| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, layout C |
-| Outline | 2:1 rectangle, 52 % utilization | core 255.42 x 127.71 um, die 264.06 x 132.03 um (2.000:1), 52.04 % | `scripts/utilization.py`, layout C |
-| Vt mix | SLVT <= 28 % of cells | 0.51 % | `scripts/vt_mix.py`, layout C |
-| Rule report | clean | padding and M7 reservation clean; 53 trunk shapes on 18 nets outside M5-M6 | `scripts/rule_report.py`, layout C |
-| Size | about 48,000 placed cells | 70,371 standard cells at 12 lanes | `scripts/vt_mix.py`, layout C |
+| Bench | every run passes | 12 of 12 runs pass | sign-off, layout D |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout D |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, layout D |
+| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, layout D |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, layout D |
+| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.15 % | sign-off and `scripts/utilization.py`, layout D |
+| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, layout D |
+| Rule report | clean | FAIL: 52 trunk shapes on 21 of 148 nets outside M5-M6; padding and M7 reservation clean | `scripts/rule_report.py`, layout D |
+| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,744 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, layout D |
+
+## Release 1.0
+
+Release 1.0 is the layout D of this section, built from commit 206b09b. It is
+not signed off: the sign-off command passes, with its release bars, but the
+project's rule report fails on the clock trunk layers, which the requirements
+ask to be clean.
+
+`make handoff` writes the views into `build/handoff/` from the final database,
+and `make signoff` ends with it:
+
+| View | Contents |
+|---|---|
+| GDS | the final, filled layout as the flow streamed it (the SRAMs are empty cells, because the kit ships no layout for them) |
+| LEF abstract | outline, signal pins on their edges and layers, VDD and VSS pins on M9, obstructions on M1 to M8 with every reserved M7 track left open |
+| Netlists | with the physical-only cells for the top's LVS, and without them for simulation and timing |
+| Liberty | func at SS, TT and FF, shift at SS and FF, each written in a session of its own from the SDC without `set_driving_cell` |
+| SPEF | SS, TT and FF, one extraction (the kit has one set of RC rules) |
+| SDC | func and shift, as the flow reads them (they source the sign-off command's port budget procedures) |
+| Rule report | the output of `scripts/rule_report.py` on the final database |
+
+`scripts/handoff_lef.py` checks the abstract's pins, edges and reserved tracks
+(PASS, 8 items on layout D), and `scripts/handoff_liberty.py` holds each view
+to the layout's own timing within 2 ps (PASS, 17 items). Both fail on planted
+faults in `make check-faults`. `doc/integration.rst` is written for the
+engineer who places the block; its figures come from layout C, whose
+floorplan, pins and grid layout D shares.
+
+A `signoff run signoff/murter_rrm.toml --release` on the layout D build ended
+in SIGNOFF PASS with its release bars met (`runs/clean-signoff.rst`). It ran
+in a clone outside the project folder, so the lock was not compared there.
 
 ## RTL freeze
 
 The RTL was frozen at commit 2b90b36. One change followed, with its reason
 from a report: e0eca29, because the rtl check left 220 registers unproved
-(`runs/full-signoff.rst`). Layout C holds 9,591.1 um2 of standard cells and
-taps and 7,383.6 um2 of SRAMs (11 macros). At 52 % utilization these give a
-2:1 core of 255.42 x 127.71 um (52.04 %), which the flow derives from the
-routed cell area in `flow/floorplan_size.tcl`. Both SRAM rows fit it with
-their 1 um halos and 10 um channels, which `scripts/floorplan_check.py`
-confirms on every placement (design review R12). Any further RTL change
-needs a reason from a report, a review or a failing test.
+(`runs/full-signoff.rst`). The outline was fixed at RTL freeze from layout C's
+routed area (9,550.5 um2 of standard cells and taps, 7,383.6 um2 of SRAMs) at
+52 % utilization, and is now a setting (`DIE_AREA`, `CORE_AREA` in
+`flow/config.mk`) that the specification's limits hold to 34,900 um2. Both
+SRAM rows fit it with their 1 um halos and 10 um channels, which
+`scripts/floorplan_check.py` confirms on every placement. Any further RTL
+change needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification, the model and its cases, the RTL, the bench,
 coverage and mutants (both in CI), the floorplan, outline and scan targets,
-timing in both modes at every corner, slew and capacitance, the power
-grid's drop, DRC, LVS, routing, equivalence, the rtl check, gate-level
-simulation, structure, crossings and the constraints of both modes.
+timing in both modes at every corner, port skew, slew, capacitance and
+fanout, the power grid's drop, DRC, LVS, routing, equivalence, the rtl check,
+gate-level simulation, structure, crossings, the constraints of both modes,
+the hand-off views and their checks. The slew that the ECO used to repair
+after routing is now prevented at placement by a fan-out limit
+(`runs/fanout-slew.rst`), and the planned size is corrected to the measured
+one (`runs/cell-census.rst`, which also lists about 120 cells that serve no
+function and were left in, since removing them needs an RTL change after the
+freeze).
 
-Open, each listed in `signoff/pending`:
-- The trunk rule fails on 18 clock trunk nets (53 shapes, 10.3 um on M4)
-  after three attempts (`scripts/rule_report.py`).
-- The placed design has about 70,000 cells against the planned 48,000, at
-  the smallest lane count that the specification accepts
-  (`runs/first-synthesis.rst`).
-- The bench's runs took 39 s together on a lightly loaded machine and 62 s
-  inside the full run, against the 40 s that the sign-off command's notes
-  ask for.
+Open, listed in `signoff/pending`:
+- The trunk rule fails on 21 clock trunk nets (52 shapes, 17.8 um on M4).
+  The diagnosed attempt, a step that routes the trunk alone with every other
+  net held, left 16 shapes on 4 nets but broke routing and DRC spacing rules
+  against the held wires, so the final layout does not take it
+  (`runs/trunk-diagnosis.rst`).
 
-DRC covers the windows that the command draws (76 of the die's 378), not
-the whole die.
+Also open, without a pending row:
+- The bench's runs took 31.7 s of simulation inside the full run on layout D,
+  and 33 to 43 s under load in the bench's own measurements, against the
+  40 s that the sign-off command's notes ask for; the design's evaluation per
+  cycle sets it.
+- DRC covers the windows that the command draws (76 of the die's 378), not
+  the whole die.
+- The SRAM view is typical-only, so SRAM path slack at SS and FF, the drop
+  and the power are estimates. Hold into the SRAMs at FF keeps only 5.7 ps.
+- `runs/signoff.csv` holds the `--record` figures of layout C; layout D's
+  run was not recorded with `--record`.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -105,6 +149,8 @@ placed design against the floorplan and scan targets.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
-| `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged |
+| `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
+| `make trunk-route` | the held-wire trunk route beside the ECO, for its record only |
+| `make handoff` | the hand-off views in `build/handoff/` and their checks |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
-| `make signoff` | every level from a clean checkout to GDS, then the full sign-off run and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the full sign-off run, the project's own checks and the hand-off views |
