@@ -225,7 +225,10 @@ stand for the real ones. The final layout therefore does not take the step,
 and ``make trunk-route`` builds it beside the ECO for this record only.
 
 The trunk rule stays open, with the figures of the final layout in
-``signoff/pending``. A fix that would hold the other wires as signal wiring
+``signoff/pending``. The 52 shapes of layout D were not grouped by cause
+shape by shape, and no picture was drawn of them or of the trunk step's
+result; their layer totals (17.8 um on M4, 5.6 um on M3, 2.7 um on M2,
+0.4 um on M7, 27 vias) are of the same kind as layout C's. A fix that would hold the other wires as signal wiring
 needs a router that routes a chosen set of nets and keeps the rest, which
 this OpenROAD's ``detailed_route`` does not offer.
 
