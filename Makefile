@@ -53,3 +53,4 @@ signoff: eco
 include flow/flow.mk
 include flow/handoff.mk
 -include scripts/checks.mk
+-include flow/records.mk

@@ -24,17 +24,28 @@ there, so the sites follow the placement and are not noise of one route.
 Method
 ------
 
-A diagnosis script imports the rule report's own classes and functions, walks
-the same 148 trunk nets and lists all 53 shapes. For each shape it takes the
-nearest pin of the net (instance, master, pin layer, driver or load) and tests
-what lies at that point: the M5 and M6 supply pairs (gap from the pin to the
-pair, and to the nearest strap edge), the supply via arrays, the M7
-reservation blockages and supply lines, the SRAMs and their 1 um halo, the
-padding sites next to cells with five or more signal pins, other nets' pins
-within 0.5 um, the free M5 tracks over the pin, the net's own route guides at
-the shape, and the routed wire count per gcell (0.57 um tiles). The shapes
-were then sorted by the path they form. The full per-shape table and the
-script's output are kept with the run's files, not in the repository.
+``make trunk-sites`` runs the diagnosis on the final database in
+``build/flow/results/asap7/murter_rrm/eco/`` (``RECORDS_ODB`` changes it) and
+writes its output into ``build/records/trunk/``. ``scripts/trunk_sites.py``
+imports the rule report's own classes and functions, walks the same 148 trunk
+nets, lists every shape, and fails unless its count equals the rule report's.
+For each shape it takes the nearest pin of the net (instance, master, pin
+layer, driver or load) and tests what lies at that point: the M5 and M6 supply
+pairs (gap from the pin to the pair, and to the nearest strap edge), the
+supply via arrays, the M7 reservation blockages and supply lines, the SRAMs
+and their 1 um halo, the padding sites next to cells with five or more signal
+pins, other nets' pins within 0.5 um, the net's own route guides at the shape,
+and the routed wire count per gcell (0.57 um tiles).
+``scripts/trunk_tracks.py`` counts the free M5 tracks over the pins, and
+``scripts/trunk_groups.py`` sorts the shapes by cause and writes the full
+per-shape table (``trunk_groups.txt``). ``make trunk-images`` then draws one
+picture of each group's largest piece into the same folder.
+
+The grouping joins each net's shapes off M5-M6, its pin-access shapes
+included, into connected pieces. A piece with an M7 shape is an M7 hop. A
+piece that touches two or more pins of the net is a load-to-load link, and one
+that touches one pin, or lies within 1.6 um of one, is an escape past 1 um.
+Every other piece is an M4 hop.
 
 Cause
 -----
@@ -107,6 +118,13 @@ The shapes fall into four groups:
      - 30
      -
 
+The groups of layout C were sorted by hand. On layout C's database the
+script's rule gives the same M7 and M4 hops, 13 shapes on 5 nets as links and
+16 on 6 nets as escapes. It counts the four shapes where ``clkbuf_leaf_58``
+escapes as part of the link that they join, because they form one piece, and
+the M5-M4-M5 jog of ``clknet_6_21__leaf_clk_eng`` 0.97 um from a pin as an
+escape.
+
 ``clknet_6_10__leaf_clk_eng`` is in two groups (``clkbuf_leaf_57`` and
 ``clkbuf_leaf_58`` are joined on M3-M4, and ``clkbuf_leaf_58`` also escapes
 on its own). Every pin involved is the input or output pin (M1) of a
@@ -174,6 +192,67 @@ pair, a pin placed at random lies in the 1 um shadow with a probability of
 about 71 %. Shadow alone does not predict the misses, because the clean nets
 carry the same share of shadowed cells and produced nothing.
 
+Layout D
+--------
+
+On layout D (``runs/clean-signoff.rst``, step 3) ``make trunk-sites`` ran in
+31 s and found the rule report's shapes:
+
+.. code-block:: text
+
+   rule_report: FAIL        a: clock trunk wire on M5-M6 only, apart from pin access: 148 trunk nets, 52 shapes outside M5-M6 and the 1 um pin reach on 21 nets
+   trunk_sites [    13 s]: 52 shapes outside the rule on 21 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Shapes
+     - Nets
+     - Wire (um)
+     - Vias
+   * - M7 hop
+     - 3
+     - 1
+     - M7 0.35
+     - 2 M6-M7
+   * - M4 hop
+     - 15
+     - 4
+     - M4 0.98
+     - 10 M4-M5
+   * - Load-to-load link
+     - 7
+     - 5
+     - M2 2.74, M3 5.62, M4 4.15
+     - none
+   * - Escape past 1 um
+     - 27
+     - 11
+     - M4 12.62
+     - 15 M4-M5
+   * - Total
+     - 52
+     - 21
+     - M2 2.74, M3 5.62, M4 17.75, M7 0.35
+     - 27
+
+No net is in two groups. Escapes make up half of layout D's shapes, against a
+third of layout C's, and M7 is down to one hop (``clknet_6_38__leaf_clk_eng``).
+The largest link is ``clknet_0_clk_ring``, which joins five loads on M2 and M3.
+The nearest pin of every shape belongs to a BUFx12_ASAP7_75t_L, apart from
+``clkload117`` (INVx4_ASAP7_75t_SL).
+
+The fixed obstacles give the same picture as on layout C. No shape lies within
+3.06 um of an SRAM, no M7 shape is on a reservation, and 10 shapes lie over a
+padding site. 47 of the 52 shapes lie outside the net's guides (a via unless
+both its layers have one), and the guides of all 26 producing pins hold an
+M1-M5 via stack over the pin. The producing pins have a median of 21.5 free M5
+tracks out of 22 over them, against 21 for every other load pin, and M5 and
+M6 carry a median of 0.10 and 0.09 routed segments per track in the 3 x 3
+gcells round a shape. In the strap shadow lie 735 of the 991 trunk cells
+(74 %). 20 of them lead to a shape, and 6 of the 256 outside it.
+
 Fix
 ---
 
@@ -225,10 +304,9 @@ stand for the real ones. The final layout therefore does not take the step,
 and ``make trunk-route`` builds it beside the ECO for this record only.
 
 The trunk rule stays open, with the figures of the final layout in
-``signoff/pending``. The 52 shapes of layout D were not grouped by cause
-shape by shape, and no picture was drawn of them or of the trunk step's
-result; their layer totals (17.8 um on M4, 5.6 um on M3, 2.7 um on M2,
-0.4 um on M7, 27 vias) are of the same kind as layout C's. A fix that would hold the other wires as signal wiring
+``signoff/pending``. Layout D's 52 shapes fall into the same four groups as
+layout C's (section Layout D). No picture was drawn of the trunk step's
+result. A fix that would hold the other wires as signal wiring
 needs a router that routes a chosen set of nets and keeps the rest, which
 this OpenROAD's ``detailed_route`` does not offer.
 
@@ -236,8 +314,12 @@ What was run
 ------------
 
 The rule report and the diagnosis script ran on layout C, the script also on
-``base/5_route.odb``. The pictures were drawn with ``openroad -gui`` on layout
-C. The trunk step ran on layout C's ECO database (to 0 violations before the
+``base/5_route.odb``, and layout C's shapes were grouped by hand.
+``make trunk-sites`` ran on layout D, and its scripts also on layout C's
+database to compare their grouping with the hand grouping. The pictures in
+this record were drawn with ``openroad -gui`` on layout C. ``make
+trunk-images`` drew one picture of each of layout D's groups in 5 s, into the
+build folder only. The trunk step ran on layout C's ECO database (to 0 violations before the
 write-back crash was fixed) and on the clean-checkout layout. The gcell counts
 are routed wire segments per track, not the global router's capacity. The M7
 jog at ``clknet_1_0_0_clk_bb_regs`` and the router's reason for each M4 hop
