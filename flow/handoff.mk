@@ -106,8 +106,25 @@ handoff-check-lef:
 	$(HANDOFF_CHECK)/handoff_lef.py check $(HANDOFF_OUT)/$(HANDOFF_NAME).lef --netlist $(HANDOFF_OUT)/$(HANDOFF_NAME).v \
 		--database $(HANDOFF_ODB) | tee $(HANDOFF_WORK)/check_lef.log
 
-# Timing views against the figures that each view's session measured on the layout
-handoff-check-liberty:
+# Layout timing at every port, one session for each view's mode and corner. The check measures
+# afresh each time and names no layout file as a prerequisite, so that it never rebuilds the layout.
+HANDOFF_PORT_TIMING := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/ports_$(view).txt)
+
+$(HANDOFF_WORK)/ports_%.txt: $(HANDOFF_WORK)/views.sdc $(FLOW_DIR)/handoff_port_timing.tcl
+	@echo "handoff: layout timing for $* started"
+	@$(HANDOFF_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff_port_timing.tcl RUN_LOG_NAME_STEM=ports_$* \
+		CORNERS=$(call handoff_scene,$*) HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_ODB=$(HANDOFF_ODB) \
+		HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_RESULTS)/6_final.spef HANDOFF_PORT_TIMING=$@ \
+		> $(HANDOFF_WORK)/ports_$*.log 2>&1 && test -s $@ \
+		|| { rm -f $@; echo "handoff: layout timing for $* failed (log $(HANDOFF_WORK)/ports_$*.log)"; exit 1; }
+	@echo "handoff: layout timing for $* written"
+
+# Timing views against the layout's own timing at every port
+handoff-check-liberty: handoff-input
+	@echo "handoff: layout timing for $(HANDOFF_VIEWS), $(HANDOFF_JOBS) sessions at a time"
+	rm -f $(HANDOFF_PORT_TIMING)
+	$(MAKE) --no-print-directory -f $(HANDOFF_MAKE_DIR)/handoff.mk -j $(HANDOFF_JOBS) $(HANDOFF_PORT_TIMING) \
+		HANDOFF_RESULTS=$(HANDOFF_RESULTS) HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_WORK)
 	$(HANDOFF_CHECK)/handoff_liberty.py $(HANDOFF_OUT) --references $(HANDOFF_WORK) | tee $(HANDOFF_WORK)/check_liberty.log
 
 # Expect one hand-off check to fail on its planted fault and to name it: label, command, text in the log
@@ -132,8 +149,12 @@ handoff-faults:
 	$(call handoff_expect_fail,edge,$(HANDOFF_LEF_CHECK) $(HANDOFF_FAULTS)/edge.lef $(HANDOFF_LEF_ARGS),FAIL        pins: every signal pin on its interface's edge)
 	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_fault.py track $(HANDOFF_OUT) --output $(HANDOFF_FAULTS)
 	$(call handoff_expect_fail,track,$(HANDOFF_LEF_CHECK) $(HANDOFF_FAULTS)/track.lef $(HANDOFF_LEF_ARGS),FAIL        M7: every reserved track open)
+	@for file in $(HANDOFF_PORT_TIMING); do test -s $$file || { \
+		echo "handoff-faults: $$file is missing, so run make handoff-check-liberty first"; exit 1; }; done
 	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_fault.py shift $(HANDOFF_OUT) --output $(HANDOFF_FAULTS)
-	$(call handoff_expect_fail,shift,$(HANDOFF_LIBERTY_CHECK) $(HANDOFF_FAULTS)/shift --references $(HANDOFF_WORK),FAIL        func_ss: setup$(HANDOFF_COMMA) hold)
+	$(call handoff_expect_fail,shift,$(HANDOFF_LIBERTY_CHECK) $(HANDOFF_FAULTS)/shift --references $(HANDOFF_WORK),FAIL        func_ss: arcs of every port within 2 ps of the layout: .* at pt_out_data\[0\] rising_edge)
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_fault.py bit $(HANDOFF_OUT) --output $(HANDOFF_FAULTS)
+	$(call handoff_expect_fail,bit,$(HANDOFF_LIBERTY_CHECK) $(HANDOFF_FAULTS)/bit --references $(HANDOFF_WORK),FAIL        func_tt: arcs of every port within 2 ps of the layout: .* at pt_in_data\[137\] hold_rising)
 	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/handoff_fault.py corner $(HANDOFF_OUT) --output $(HANDOFF_FAULTS)
 	$(call handoff_expect_fail,corner,$(HANDOFF_LIBERTY_CHECK) $(HANDOFF_FAULTS)/corner --references $(HANDOFF_WORK),FAIL        func_ff: clock to output below the SS)
 	@echo "handoff-faults: PASS, every hand-off check fails on its planted fault"

@@ -16,6 +16,7 @@ DESIGN = "murter_rrm"
 MOVED_PIN = "pt_out_data[0]"
 SHIFTED_OUTPUT = "pt_out_data[0]"
 SHIFT_PS = 20.0
+HELD_INPUT = "pt_in_data[137]"
 # The fifth reserved M7 track: first track at 0.016 um, every fourth of a 0.064 um step
 RESERVED_X = 0.016 + 4 * 4 * 0.064
 M7_WIDTH = 0.032
@@ -81,6 +82,26 @@ def plant_shift(views, output):
     print(f"{NAME}: {path}: clock to output of {SHIFTED_OUTPUT} {SHIFT_PS:+g} ps")
 
 
+def plant_bit(views, output):
+    """Take 20 ps off one input bit's hold constraints in the TT view."""
+    folder = copy_views(views, output, "bit")
+    path = folder / f"{DESIGN}_func_tt.lib"
+    text = path.read_text()
+    start = text.index(f'pin("{HELD_INPUT}")')
+    end = text.index("\n    }\n", start)
+    group = text[start:end]
+    hold_start = group.index("timing_type : hold_rising")
+    hold_end = group.index("\n      }\n", hold_start)
+
+    def lowered(match):
+        return f'{match.group(1)}values("{float(match.group(2)) - SHIFT_PS:.5f}")'
+
+    hold = re.sub(r'((?:rise|fall)_constraint\(scalar\) \{\s*)values\("([^"]*)"\)', lowered, group[hold_start:hold_end])
+    group = group[:hold_start] + hold + group[hold_end:]
+    path.write_text(text[:start] + group + text[end:])
+    print(f"{NAME}: {path}: hold of {HELD_INPUT} {-SHIFT_PS:+g} ps")
+
+
 def plant_corner(views, output):
     """Give both FF views the SS views' arcs under the FF header, as a session with both corners loaded would."""
     folder = copy_views(views, output, "corner")
@@ -96,14 +117,15 @@ def plant_corner(views, output):
 
 def main():
     parser = argparse.ArgumentParser(prog=NAME)
-    parser.add_argument("kind", choices=("edge", "track", "shift", "corner"))
+    parser.add_argument("kind", choices=("edge", "track", "shift", "bit", "corner"))
     parser.add_argument("views", help="the hand-off folder")
     parser.add_argument("--output", default=str(checklib.BUILD / "faults" / "handoff"))
     args = parser.parse_args(checklib.arguments())
     views = Path(args.views)
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
-    {"edge": plant_edge, "track": plant_track, "shift": plant_shift, "corner": plant_corner}[args.kind](views, output)
+    plants = {"edge": plant_edge, "track": plant_track, "shift": plant_shift, "bit": plant_bit, "corner": plant_corner}
+    plants[args.kind](views, output)
 
 
 if __name__ == "__main__":
