@@ -978,6 +978,124 @@ paths are fixed in the RTL. Trial placement run 4 met setup on every clk_bb
 path at SS with +70.3 ps to spare, every flop a scan flop, so no RTL change was
 needed. Its worst path is the drift predictor's admission arithmetic.
 
+SRAM hold margin
+----------------
+
+The kit gives both SRAMs one Liberty view, characterized at 0.7 V and 25 C,
+and the flow and sign-off read it at every corner. The 10 % derate scales the
+SRAM's access arc but leaves its 50 ps hold check as it is, so the check at SS
+and FF is the typical one. The hold repair therefore keeps a margin on every
+path into an SRAM input, estimated from how the kit's own flops change between
+TT and the two corners. Every figure in this section is an estimate, because no
+SRAM view exists at SS or FF.
+
+The flops are taken at 20 ps of clock and D slew and 2.88 fF on QN, with the
+slower edge of clock to QN and the worst hold arc of D. The table gives the LVT
+flops, which synthesis and scan insertion use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Clock to QN at TT
+     - SS / TT
+     - FF / TT
+     - Hold at TT
+     - Hold shift at SS
+     - Hold shift at FF
+   * - ``DFFHQNx1``
+     - 50.9 ps
+     - 1.403
+     - 0.749
+     - 12.1 ps
+     - +6.0 ps
+     - -0.4 ps
+   * - ``DFFHQNx2``
+     - 51.0 ps
+     - 1.437
+     - 0.764
+     - 14.2 ps
+     - +3.6 ps
+     - -2.2 ps
+   * - ``DFFHQNx3``
+     - 56.4 ps
+     - 1.441
+     - 0.760
+     - 14.6 ps
+     - +1.2 ps
+     - -2.8 ps
+   * - ``SDFHx1``
+     - 52.0 ps
+     - 1.403
+     - 0.749
+     - 1.9 ps
+     - +1.6 ps
+     - +3.7 ps
+   * - ``SDFHx2``
+     - 51.3 ps
+     - 1.435
+     - 0.765
+     - 5.0 ps
+     - -1.3 ps
+     - +0.7 ps
+   * - ``SDFHx3``
+     - 56.6 ps
+     - 1.440
+     - 0.760
+     - 2.5 ps
+     - +3.0 ps
+     - +2.1 ps
+   * - ``SDFHx4``
+     - 40.8 ps
+     - 1.366
+     - 0.774
+     - -2.8 ps
+     - +2.1 ps
+     - +3.1 ps
+
+The SLVT twins spread alike (1.32 to 1.37 at SS, 0.77 to 0.81 at FF). An SRAM's
+hold requirement is set by its internal clock and data delays, which move with
+the transistors as clock to QN does, so the 50 ps check would grow to 72.1 ps
+at SS (+22.1 ps, ``DFFHQNx3``) and shrink to at most 40.3 ps at FF. The flops' own
+hold lies within 15 ps of zero at TT, where a ratio means little, so it is
+compared by its shift instead. That shift is at most +6.6 ps at SS (SLVT
+``DFFHQNx3``) and +3.7 ps at FF (``SDFHx1``). The margin at each corner is the
+larger of its two figures, rounded up to a whole ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Scaled check
+     - Flop hold shift
+     - SRAM hold margin (estimate)
+   * - SS
+     - +22.1 ps
+     - +6.6 ps
+     - 23 ps
+   * - FF
+     - -9.7 ps
+     - +3.7 ps
+     - 4 ps
+
+You can rebuild the table and the margin with ``scripts/sram_hold_margin.py``,
+which reads the kit's SEQ libraries from the platform folder given as its
+argument or in ``PLATFORM_DIR``.
+
+The flow raises the hold uncertainty at the eleven SRAM clock pins by the
+margin, from 8 ps to 31 ps at SS and to 12 ps at FF. A pin's uncertainty
+replaces its clock's for the checks at that pin, so the setup uncertainty there
+is set again to the clock's 27 ps. Every other check, the paths out of the
+SRAMs included, keeps the clock's uncertainty. The ECO, which loads one corner a
+session, holds the SRAM inputs to that corner's margin and counts an input
+below it as a miss to repair. The hold repair after the clock tree and the
+global route's repair load both corners in one session, so they take the FF
+margin, since hold is shortest at FF and the SS margin there would cost about
+900 hold buffers that SS does not need. The committed SDC does not contain the
+margin. Sign-off and the flow's timing reports therefore check the typical
+50 ps with 8 ps of uncertainty, and the ECO removes the margin before it writes
+its constraints.
+
 
 Floorplan
 =========

@@ -1,6 +1,7 @@
 # Timing after the clock tree
 
 source $::env(FLOW_DIR)lib/clock.tcl
+source $::env(FLOW_DIR)lib/sram_hold.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -244,6 +245,11 @@ for {set stage 0} {$stage < 12} {incr stage} {
     estimate_parasitics -placement
 }
 
+# Repair hold with the SRAM inputs held to their FF margin. This session loads both corners, and the
+# SS margin would cost about 900 buffers that SS does not need (62 ps into the SRAMs on layout D);
+# the ECO holds each corner to its own. The pin uncertainty stays in 4_cts.sdc, so the global route's
+# repair keeps the margin too. The ECO and the timing reports read the committed constraints.
+set_sram_hold_margin fast
 repair_timing_helper
 
 source $::env(FLOW_DIR)padding.tcl

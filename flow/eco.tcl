@@ -8,6 +8,7 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(FLOW_DIR)murter_rrm.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)final_pre.tcl
+source $::env(FLOW_DIR)lib/sram_hold.tcl
 set block [ord::get_db_block]
 set corner $::env(CORNERS)
 
@@ -19,16 +20,23 @@ read_spef $::env(RESULTS_DIR)/eco_$corner.spef
 source $::env(FLOW_DIR)route_pre.tcl
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+set sram_slack [sram_hold_slack]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts [format "ECO at %s: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d capacitance misses" \
-    $corner $setup_slack $hold_slack $slew_misses $cap_misses]
+puts [format "ECO at %s: worst setup slack %.1f ps, worst hold slack %.1f ps (%.1f ps into the SRAMs), %d slew and %d capacitance misses" \
+    $corner $setup_slack $hold_slack $sram_slack $slew_misses $cap_misses]
+
+# Hold the SRAM inputs to the margin from here on, so that a path into an SRAM below it counts as a
+# miss to repair
+set_sram_hold_margin $corner
+set hold_slack [worst_slack -min]
 
 # Hand a clean layout on unchanged. The input file is copied, because extract_parasitics has dropped
 # the router's patches from this session's database, and a database written now would lack them
 # (24,484 M2 minimum-area misses at sign-off).
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0} {
     puts "ECO at $corner: nothing to repair"
+    unset_sram_hold_margin
     file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
     file mtime $::env(ECO_OUTPUT) [clock seconds]
     if {[info exists ::env(ECO_SDC)]} {
@@ -108,7 +116,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold on the extracted parasitics. The hold margin is smaller than the
 # earlier stages' 10 ps, because extraction has removed their estimate's error and every repaired
-# net costs a new detailed route.
+# net costs a new detailed route. Paths into the SRAMs keep their own margin on top.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 split_slow_loads $::env(REPORTS_DIR)/eco_slew_$corner.txt
@@ -186,6 +194,7 @@ source $::env(FLOW_DIR)padding.tcl
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+unset_sram_hold_margin
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(ECO_OUTPUT)
