@@ -41,12 +41,13 @@ FLOW_FLOORPLAN_TCL := $(addprefix $(FLOW_DIR)/,floorplan.tcl scan_swap.tcl pins.
 	m7_reserve.tcl route_layers.tcl lib/tracks.tcl)
 FLOW_PLACE_TCL := $(addprefix $(FLOW_DIR)/,scan_stitch.tcl place_fanout.tcl padding.tcl place_repair.tcl report_place.tcl \
 	layout_image.tcl lib/padding.tcl lib/census.tcl lib/timing.tcl)
-FLOW_CTS_TCL := $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl padding.tcl lib/padding.tcl lib/clock.tcl)
+FLOW_CTS_TCL := $(addprefix $(FLOW_DIR)/,cts_pre.tcl cts_post.tcl padding.tcl lib/padding.tcl lib/clock.tcl \
+	lib/sram_hold.tcl)
 FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_guides.tcl padding.tcl lib/padding.tcl \
 	lib/clock.tcl)
 FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts grt route final eco trunk-route clean-flow
+.PHONY: synth floorplan place cts grt route final eco trunk-route trunk-block clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -100,7 +101,8 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_S
 # The ECO repairs the routed layout in a variant of its own, first at SS and then at FF. Each pass loads
 # one corner, because the port budgets' mean clock arrival mixes the corners in one session and then
 # misreads the port paths' hold by about 4 ps.
-$(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_FINAL_TCL)
+$(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/lib/sram_hold.tcl \
+	$(FLOW_FINAL_TCL)
 	@echo "flow: ECO"
 	rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route.sdc
@@ -124,6 +126,23 @@ $(FLOW_ECO)/5_6_trunk.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/route_trunks
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log; rm -f $@; exit 1; }
 	grep "^route_trunks:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_trunk.log
 
+# Block each stray trunk shape's layer round it and route the trunk net, and every net that the blockage
+# covers, again against the rest of the wiring (flow/trunk_block.py). On layout D the router stopped on
+# pins without an access point, on nets far from the blockages, and each pass swept the whole die, so
+# the final layout does not take this step yet; make trunk-block builds it beside the ECO for the record.
+trunk-block: $(FLOW_ECO)/5_6_block.odb
+
+FLOW_BLOCK_PY := $(FLOW_DIR)/trunk_block.py $(FLOW_ROOT)/scripts/rule_report.py $(FLOW_ROOT)/scripts/checklib.py \
+	$(FLOW_ROOT)/design.json
+
+$(FLOW_ECO)/5_6_block.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_BLOCK_PY)
+	@echo "flow: clock trunk blockage ECO"
+	mkdir -p $(FLOW_BUILD)/logs/asap7/murter_rrm/eco
+	cd $(FLOW_BUILD) && TRUNK_BLOCK_THREADS=$(FLOW_CORES) openroad -python -exit -no_splash -threads $(FLOW_CORES) \
+		$(FLOW_DIR)/trunk_block.py $< $@ > $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log; rm -f $@; exit 1; }
+	grep "^trunk_block:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log
+
 # Bring late port registers back into the window round the mean arrival, by the SLVT twin of their leaf
 # buffer, whose footprint and pins are the same, so no wire changes
 $(FLOW_ECO)/5_7_skew.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_DIR)/port_skew.tcl $(FLOW_DIR)/port_skew_apply.tcl
@@ -138,6 +157,7 @@ $(FLOW_ECO)/6_final.odb: $(FLOW_ECO)/5_7_skew.odb
 	@echo "flow: final of the ECO"
 	cp $< $(FLOW_ECO)/6_1_fill.odb
 	cp $(FLOW_ECO)/5_5_eco_fast.sdc $(FLOW_ECO)/6_1_fill.sdc
+	cp $(FLOW_ECO)/5_5_eco_fast.sdc $(FLOW_ECO)/5_route.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds || { rm -f $@; exit 1; }
 	$(FLOW_IMAGE) IMAGE_ODB=$(FLOW_ECO)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/eco.png \
 		openroad -no_init -gui -exit $(FLOW_DIR)/layout_image.tcl || { rm -f $@; exit 1; }

@@ -64,24 +64,8 @@ def net_pin_boxes(net):
 
 
 # Part a: clock trunk layers
-def check_trunks(block, tech, verdict, routed, stage, reach_um):
-    item = "a: clock trunk wire on M5-M6 only, apart from pin access"
-    verdict.step("a: a trunk net is a clock net that drives a clock buffer, inverter or gate whose output is connected")
-    verdict.step(f"a: wires on M5 and M6 and M5-M6 vias are trunk; a wire below M5 or a via up to M4-M5 is pin access "
-                 f"when it lies inside one of the net's own pin shapes grown by {reach_um:g} um; anything else fails")
-    network = checklib.ClockNetwork(block, checklib.design_clock_ports())
-    verdict.step(f"clock network: {len(network.trunk)} trunk nets, {len(network.leaf)} leaf nets, "
-                 f"{len(network.stages)} stages, {len(network.sinks)} sinks, {len(network.loads)} balancing loads")
-    if network.others:
-        names = ", ".join(f"{term.getInst().getName()}/{term.getMTerm().getName()}" for term in network.others[:5])
-        verdict.step(f"note: {len(network.others)} clock-net pins on other cells end the walk ({names})")
-    if not routed:
-        if stage == "placed":
-            verdict.not_applicable(item, f"no routing yet; {len(network.trunk)} trunk nets found")
-        else:
-            verdict.not_checked(item, "no routing yet")
-        return
-
+def trunk_offenders(block, tech, network, reach_um):
+    """Tally the trunk nets' wiring by layer and list every shape outside M5-M6 and the pin reach."""
     reach = int(round(reach_um * block.getDbUnitsPerMicron()))
     level = tech.findLayer(TRUNK_LAYERS[0]).getRoutingLevel()
     wires = Counter()
@@ -114,6 +98,28 @@ def check_trunks(block, tech, verdict, routed, stage, reach_um):
             else:
                 offenders.append((net.getName(), layer, box))
                 tally[f"{layer} outside the rule"] += amount
+    return wires, vias, offenders
+
+
+def check_trunks(block, tech, verdict, routed, stage, reach_um):
+    item = "a: clock trunk wire on M5-M6 only, apart from pin access"
+    verdict.step("a: a trunk net is a clock net that drives a clock buffer, inverter or gate whose output is connected")
+    verdict.step(f"a: wires on M5 and M6 and M5-M6 vias are trunk; a wire below M5 or a via up to M4-M5 is pin access "
+                 f"when it lies inside one of the net's own pin shapes grown by {reach_um:g} um; anything else fails")
+    network = checklib.ClockNetwork(block, checklib.design_clock_ports())
+    verdict.step(f"clock network: {len(network.trunk)} trunk nets, {len(network.leaf)} leaf nets, "
+                 f"{len(network.stages)} stages, {len(network.sinks)} sinks, {len(network.loads)} balancing loads")
+    if network.others:
+        names = ", ".join(f"{term.getInst().getName()}/{term.getMTerm().getName()}" for term in network.others[:5])
+        verdict.step(f"note: {len(network.others)} clock-net pins on other cells end the walk ({names})")
+    if not routed:
+        if stage == "placed":
+            verdict.not_applicable(item, f"no routing yet; {len(network.trunk)} trunk nets found")
+        else:
+            verdict.not_checked(item, "no routing yet")
+        return
+
+    wires, vias, offenders = trunk_offenders(block, tech, network, reach_um)
 
     dbu = block.getDbUnitsPerMicron()
     for key in sorted(wires):
