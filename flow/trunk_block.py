@@ -215,6 +215,17 @@ def main():
         f"{len({name for name, _, _ in strays})} nets")
     instances = instance_index(block, dbu)
 
+    # Control run: route the layout as it stands, with nothing blocked or removed
+    if os.environ.get("TRUNK_BLOCK_CONTROL") == "1":
+        kept = fingerprints(block)
+        design.evalTclString("remove_fillers")
+        route(design, block, threads, f"{stem}_control_drc.rpt")
+        now = fingerprints(block)
+        changed = sorted(name for name, value in kept.items() if now.get(name) != value)
+        log(f"control: {violations(f'{stem}_control_drc.rpt')} routing violations, the router changed the wiring "
+            f"of {len(changed)} of {len(kept)} nets ({' '.join(changed[:6])})")
+        return
+
     best = (len(strays), 0, source)
     last_violations = 0
     for number, margin in enumerate(MARGINS_UM, start=1):
@@ -297,4 +308,5 @@ def main():
     log(f"wrote {target} from {os.path.basename(best[2])}: {best[0]} shapes outside the rule, {best[1]} violations")
 
 
-main()
+if __name__ == "__main__":
+    main()
