@@ -9,29 +9,34 @@ report stream and the register ring use the north edge. ``clk_bb`` and the test
 and reset pins of its domain sit on the south edge. The block contains eleven
 SRAM macros and runs its own power grid up to M9, where you connect it.
 
-Every figure here comes from one of three runs, which each row or sentence
-names:
-
-* layout C, the ECO layout that ``make`` builds, read from its final database
-* the sign-off run on layout C, recorded in the run record "First full sign-off
-  runs", section "Layout C", with the project's own checks on the same layout
-* the SRAM run, recorded in the run record "SRAM paths on the typical view",
-  which timed every SRAM path of layout C with sign-off's inputs
-
-The hand-off views come from layout D, the release layout, which has the same
-outline, macro places, pins and power grid as layout C. Its timing differs by
-a few picoseconds: the sign-off run on layout D gives clk_bb a mean register
-arrival of 332.5 / 245.4 / 195.9 ps at SS / TT / FF, setup slack +10.5 ps at
-SS and hold slack +4.5 ps at FF (run record "Clean-checkout sign-off").
+Every figure here comes from the release layout of release 1.1, the ECO
+layout that ``make signoff`` builds from a clean checkout, and the hand-off
+views are written from it. The figures are read from its final database, from
+the sign-off run on it and the project's own checks on the same layout (run
+record "Release 1.1 sign-off"), and from the checks of the hand-off views. The
+SRAM paths of the release layout were timed in func mode at SS and FF with
+sign-off's parasitics and libraries, by the method of the run record "SRAM
+paths on the typical view".
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/``: the GDS, the LEF
-abstract, the netlists, Liberty timing views for each mode and corner, the SPEF
-and the SDC. Read positions and obstructions from the LEF, and time the block
-in the top from the Liberty views. This guide gives what you need to place and
-connect the block, and the limits of those views.
+abstract, the netlists, Liberty timing views (func at SS, TT and FF, shift at
+SS and FF), the SPEF and the SDC. Read positions and obstructions from the LEF,
+and time the block in the top from the Liberty views. This guide gives what you
+need to place and connect the block, and the limits of those views.
+
+``make handoff`` checks each Liberty view against the routed layout. One
+OpenROAD session for each view loads only that view's corner and reads the
+view's SDC without its port delays, loads and derates. Every arc of the view
+must lie within 2 ps of the layout's own figure. These arcs are the setup and
+hold of every input bit, the clock to output of every output bit at the load
+of its own net, and the earliest and latest insertion delay of each clock. An
+arc that only one side has fails the check. On the release layout the worst
+difference was 0.0003 ps, over 1,061 arcs in each func view and 1,063 in each
+shift view. The views carry no arc for ``scan_en`` and ``test_mode``, which
+each mode holds constant, or for ``m_rpt_tdata[62:56]``, which are tied to 0.
 
 Outline and orientation
 =======================
@@ -40,15 +45,15 @@ Outline and orientation
    :header-rows: 1
 
    * - Item
-     - Value (layout C)
+     - Value
    * - Die
      - 264.06 x 132.03 um (2.000:1), 34,863.8 um\ :sup:`2`
    * - Core
      - 255.42 x 127.71 um, from (4.32, 2.16) to (259.74, 129.87) um
    * - Utilization of the core
-     - 52.04 % (cells and taps 9,591.1 um\ :sup:`2`, SRAMs 7,383.6 um\ :sup:`2`)
+     - 52.18 % (cells and taps 9,638.0 um\ :sup:`2`, SRAMs 7,383.6 um\ :sup:`2`)
    * - Standard cells
-     - 70,371 (taps, fill and decap aside)
+     - 70,881 (taps, fill and decap aside)
 
 Coordinates in this guide are in um from the die's south-west corner, with the
 block in R0. Place it in R0, so that the west edge faces the sample source and
@@ -74,8 +79,7 @@ Every signal pin lies on the die edge. Pins on the west and east edges are
 M4 rectangles of 0.084 x 0.024 um, on a 0.096 um pitch where they are packed.
 Pins on the north and south edges are M5 rectangles of 0.024 x 0.084 um, and
 ``clk_bb`` is 0.024 x 0.192 um. No signal pin uses M6 or above. Positions are
-pin centres, y on the west and east edges and x on the north and south edges
-(layout C).
+pin centres, y on the west and east edges and x on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +172,8 @@ Power
 =====
 
 The block's supply pins are its M9 straps, 25 for VDD and 25 for VSS, each
-1.6 um wide and running the height of the core from y 2.151 to 129.879
-(layout C). The top must join every one of them with its own M9 grid.
+1.6 um wide and running the height of the core from y 2.151 to 129.879. The
+top must join every one of them with its own M9 grid.
 
 .. list-table::
    :header-rows: 1
@@ -192,16 +196,16 @@ apart), 150 minimum-width M7 lines on each net, and M6 and M5 straps down to
 the rails. The straps stop at the core edge, so your M9 must reach 2.15 um
 into the outline to meet them.
 
-The sign-off run measured a static drop of 0.86 % on VDD (6.0 mV) and 1.07 %
-on VSS (7.5 mV) at 0.7 V, against the specification's limit of 2 % per rail,
-with 89.9 mW of power at TT on the workload run. It fed each net at all of its
+The sign-off run measured a static drop of 0.86 % on VDD (6.05 mV) and 1.07 %
+on VSS (7.52 mV) at 0.7 V, against the specification's limit of 2 % per rail,
+with 90.1 mW of power at TT on the workload run. It fed each net at all of its
 M9 pins at once, so the drop in the top's own grid up to those pins comes on
 top of these figures and must fit the share of the limit that the top keeps.
 
 Each SRAM counts 6.02 mW in that power and drop: 2.52 mW that the typical
 Liberty view gives at the workload's activity, and the 3.5 mW per SRAM that
 the specification's limits add with all macros active. The eleven SRAMs take
-66.2 mW of the 89.9 mW.
+66.3 mW of the 90.1 mW.
 
 Routing over the block
 ======================
@@ -213,7 +217,7 @@ top may route across the block on the reserved M7 tracks and nowhere else.
    :header-rows: 1
 
    * - Item
-     - Value (layout C)
+     - Value
    * - M7 tracks
      - first at x 0.016 um, pitch 0.064 um, 4,126 tracks
    * - Reserved tracks
@@ -226,9 +230,9 @@ top may route across the block on the reserved M7 tracks and nowhere else.
      - block supply lines on tracks 4k+1 and 4k+2, block signal wires on the
        rest
 
-The flow blocks the reserved tracks before routing, and the rule report passed
-on them in the sign-off run: 11,100 supply shapes and 108 signal shapes on M7,
-none on a reserved track. A minimum-width M7 wire fits on each reserved track.
+The flow blocks the reserved tracks before routing. On the release layout the
+rule report found 11,100 supply shapes and 111 signal shapes on M7, and none of
+them on a reserved track. A minimum-width M7 wire fits on each reserved track.
 Route no signal over the block on M8 or M9.
 
 Clocks
@@ -264,43 +268,45 @@ extracted parasitics.
      - FF
      - Run
    * - ``clk_bb`` mean arrival at the registers
-     - 330.6 ps
-     - 243.9 ps
-     - 194.7 ps
+     - 334.2 ps
+     - 246.6 ps
+     - 196.9 ps
      - sign-off
    * - ``clk_bb`` arrival at flop clock pins
-     - 311.6 to 358.3 ps
-     - 229.5 to 266.7 ps
-     - 182.6 to 214.7 ps
-     - ``scripts/clock_skew.py``, layout C
+     - 311.9 to 377.3 ps
+     - 229.5 to 281.2 ps
+     - 182.5 to 226.9 ps
+     - ``scripts/clock_skew.py``
    * - ``clk_bb`` arrival at SRAM clock pins
-     - 326.9 to 363.3 ps
-     - 241.6 to 271.0 ps
-     - 193.2 to 218.4 ps
-     - ``scripts/clock_skew.py``, layout C
+     - 328.6 to 369.5 ps
+     - 242.7 to 275.9 ps
+     - 193.9 to 222.9 ps
+     - ``scripts/clock_skew.py``
    * - ``clk_bb`` skew, 8,892 sinks with the SRAMs (limit 80 ps)
+     - 65.4 ps
      - 51.7 ps
-     - 41.5 ps
-     - 35.7 ps
-     - ``scripts/clock_skew.py``, layout C
+     - 44.4 ps
+     - ``scripts/clock_skew.py``
    * - ``clk_ring`` mean arrival at the registers
-     - 88.1 ps
-     - 64.9 ps
-     - 51.7 ps
+     - 89.3 ps
+     - 65.9 ps
+     - 52.6 ps
      - sign-off
    * - ``clk_ring`` spread over its 167 registers
-     - 11.0 ps
-     - 9.0 ps
-     - 8.4 ps
+     - 9.9 ps
+     - 8.7 ps
+     - 8.9 ps
      - sign-off (register arrivals)
 
 The skew script takes each sink at the middle of its early and late arrival.
-With the SDC's derates the ``clk_bb`` sinks span 85.4, 66.5 and 55.8 ps (late
+With the SDC's derates the ``clk_bb`` sinks span 99.8, 77.3 and 64.9 ps (late
 maximum less early minimum), and the clock gate's clock pin sees the edge
 about 90 ps after the port at SS. Sign-off counts the registers alone and
-gives a ``clk_bb`` skew of 34.6 ps. Its registers on port paths lie within
-20.6 ps of the mean arrival (the ASAP7 limit is 5 % of the period or 30 ps),
-and its clock pin slew is 23.0 ps at TT. These figures assume that
+gives a ``clk_bb`` skew of 54.5 ps at SS. Its registers on port paths lie
+within 38.5 ps of the mean arrival (the ASAP7 limit is 5 % of the period or
+30 ps, here 45.2 ps), and the worst clock pin slew is 40.2 ps at TT against a
+limit of 60 ps. The latest port register and the worst slew are both at the
+clock pin of the ``pt_out_valid`` register. These figures assume that
 ``BUFx2_ASAP7_75t_L`` drives each clock port, as it drives every input.
 Balance your own tree against the mean arrivals above.
 
@@ -310,8 +316,8 @@ Port budgets
 The budgets are the specification's external delays in func mode. They count
 from the mean clock arrival at the block's registers, so a budget of 360 ps
 on an input means the input must settle within 360 ps after the ``clk_bb``
-edge that reaches the block's registers, which is 330.6 ps after the
-``clk_bb`` pin at SS and 194.7 ps at FF. Every minimum delay is 0, so an input
+edge that reaches the block's registers, which is 334.2 ps after the
+``clk_bb`` pin at SS and 196.9 ps at FF. Every minimum delay is 0, so an input
 must not change before that edge and an output may change right after it. The
 budgets assume that ``BUFx2_ASAP7_75t_L`` drives every input and that every
 output drives 5 fF.
@@ -368,10 +374,12 @@ output drives 5 fF.
 ring node's flops. In shift mode every port, the resets included, has 4.5 ns
 in and out against the 10 ns clocks. Every output comes straight from a flop,
 and ``s_axis_*`` and ``pt_in_*`` are registered in the first flop they meet.
-The SRAM run found no timing path from an input port to an SRAM pin, or from
-an SRAM to an output port, other than the ``clk_bb`` tree itself. The sign-off run met every budget at SS, TT and
-FF, and its worst setup path in the block is ``m_rpt_tready`` to
-``u_report/m_rpt_tdata[35]`` at +14.0 ps at SS.
+The SRAM path timing found no timing path from an input port to an SRAM pin,
+or from an SRAM to an output port, other than the ``clk_bb`` tree itself. The
+sign-off run met every budget at SS, TT and FF. Its worst setup path in the
+block runs from ``m_rpt_tready`` to a register of the report unit
+(``u_report/_5108_``) at +13.0 ps at SS, and at TT and FF it ends on
+``u_report/m_rpt_tdata[36]``.
 
 Resets
 ======
@@ -454,10 +462,10 @@ The chains hold 9,043 scan flops. The four reset synchronizer flops
 (asynchronous reset, no scan twin) are on no chain. The lockup latch is
 clocked by the last ``clk_ring`` flop's clock and holds the bit for half a
 cycle, which covers the later ``clk_bb`` tree. The scan shift simulation
-(``scripts/scan_shift.py``, layout C) pushed 2,518 cycles through every chain
-with no mismatch and no unknown bit, and the sign-off run met setup in shift
-mode with +4,469 ps at SS. Only func and shift are timed. Capture with
-``test_mode`` high and ``scan_en`` low is not a timed mode.
+(``scripts/scan_shift.py``) pushed 2,518 cycles through every chain of the
+final netlist with no mismatch and no unknown bit, and the sign-off run met
+setup in shift mode with +4,403 ps at SS. Only func and shift are timed.
+Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode.
 
 Figures on the typical-only SRAM view
 =====================================
@@ -466,12 +474,12 @@ The kit gives both SRAMs one typical Liberty view (0.7 V, 25 C), which is read
 at every corner with a 10 % derate on its access time. These figures rest on
 that view and are estimates:
 
-* The SRAM run's slacks. At SS the paths into and out of the SRAMs keep at
-  least +283.7 ps of setup in func mode. At FF the paths out of them keep
-  +180.5 ps of hold, and the paths into them only +5.7 ps
-  (``u_ref_store/access_data[39]`` to the reference store's ``wd_in[39]``),
-  over the view's 50 ps hold check, which the derate does not scale.
-* The SRAM share of power and drop, 6.02 mW each and 66.2 mW in all (sign-off
+* The slacks of the SRAM paths. At SS the paths into and out of the SRAMs keep
+  at least +294.2 ps of setup in func mode. At FF the paths out of them keep
+  +178.3 ps of hold, and the paths into them only +7.6 ps
+  (``u_energy/write_data[36]`` to ``wd_in[36]`` of energy bank 2), over the
+  view's 50 ps hold check, which the derate does not scale.
+* The SRAM share of power and drop, 6.02 mW each and 66.3 mW in all (sign-off
   run).
 * The arrivals at the SRAM clock pins and the skew with them, which use the
   view's pin loads.
@@ -484,15 +492,14 @@ SRAM layouts when the top is streamed, and DRC and LVS did not see inside them.
 What is open
 ============
 
-The block passed the sign-off command on layout C. These points stay open:
+The block passed the sign-off command on the release layout. These points
+stay open:
 
-* The clock trunk rule fails on 18 of 148 trunk nets, with 53 shapes outside
-  M5 and M6 (10.3 um on M4, 7.5 um on M3, 1.7 um on M2, 1.5 um on M7, 11
-  vias), after three attempts (``scripts/rule_report.py``, layout C). The
-  padding and M7 reservation items of the rule report pass.
-* The block has 70,371 standard cells against the planned 48,000, at 12 lanes,
+* The clock trunk rule fails on 17 of 148 trunk nets, with 52 shapes outside
+  M5 and M6 (16.2 um on M4, 1.9 um on M3, 2.7 um on M2, 29 vias), after three
+  attempts (``scripts/rule_report.py``). The padding and M7 reservation items
+  of the rule report pass.
+* The block has 70,881 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
-* The bench's runs take longer than the sign-off command's notes ask (62 s in
-  the full run against 40 s).
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS
   traces metal to the cells' pins, because the kit has no LVS deck.

@@ -132,6 +132,39 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.15 %
      - 70,744 (taps aside)
+   * - ``trunk-block.rst`` blockage ECO on layout D
+     - 12
+     - detailed route of 21 nets on the ECO database, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 146, then 61 router violations, DRT-1231 stops
+     - 255.42 x 127.71
+     - 52.15 %
+     - 70,744 (taps aside)
+   * - ``trunk-block.rst`` trunk first on layout D
+     - 12
+     - trunk alone, then every net round it
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations, 64 trunk shapes on 20 nets
+     - 255.42 x 127.71
+     - 52.15 %
+     - 70,744 (taps aside)
+   * - ``release-signoff.rst`` release 1.1
+     - 12
+     - GDS after ECO, one clean make signoff, full sign-off
+     - +13.0 (sign-off)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (76 of 378 windows)
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

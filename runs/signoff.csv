@@ -1,17 +1,17 @@
 name,figure,value
 murter_rrm,bench_ssb_cycles,25194
 murter_rrm,bench_ssb_lane_widths,3
-murter_rrm,cell_area_um2,9461.33
+murter_rrm,cell_area_um2,9508.23
 murter_rrm,core_area_um2,32619.7
 murter_rrm,die_area_um2,34863.8
 murter_rrm,excepted_endpoints,3519
 murter_rrm,exceptions,13
-murter_rrm,hold_slack_ns,0.004006
+murter_rrm,hold_slack_ns,0.004908
 murter_rrm,max_delays_ns,10.9042
 murter_rrm,period_ns,0.904224
-murter_rrm,power_mw,89.9199
-murter_rrm,setup_slack_ns,0.014046
+murter_rrm,power_mw,90.0944
+murter_rrm,setup_slack_ns,0.013041
 murter_rrm,ssb_cycles_per_lane_width,8398
 murter_rrm,synth_cells,68292
 murter_rrm,timed_endpoints,38402
-murter_rrm,wire_length_um,429360
+murter_rrm,wire_length_um,429985

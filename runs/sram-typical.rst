@@ -294,3 +294,13 @@ access arc only.
 Not run: TT, setup at FF (sign-off covers them for the whole design). The
 SRAMs have no asynchronous pins, so they take part in no recovery or removal
 check.
+
+Margin
+------
+
+After this run the hold repairs keep a margin on every path into an SRAM
+input, derived in the specification ("SRAM hold margin") from the kit's flop
+spread: 23 ps at SS and 4 ps at FF. Layout D's inputs already kept it at SS
+(+62.0 ps) and at FF (+4.7 ps). On the release 1.1 layout, ``make sram-timing``
+gives +67.9 ps at SS and +7.6 ps at FF into the SRAMs (run record "Release 1.1
+sign-off").

@@ -17,46 +17,48 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-The figures below come from layout D, built by `make signoff` from a clean
-checkout into an empty build folder with 8 threads (`runs/clean-signoff.rst`).
-The run began on commit a6a1ca1 and went on, in the same build folder, with
-the trunk route and the port skew step of 206b09b; the commits after it
-change documents only. Its sign-off run, `signoff run
-signoff/murter_rrm.toml -j 8`, ended in SIGNOFF PASS (28 checks passed, 6 not
-applicable, 33 minutes). The project's own rule report fails on the clock
-trunk layers, so the block is not signed off (see below). Figures that rest on
-the SRAMs' typical-only Liberty view are estimates (`runs/sram-typical.rst`).
+The figures below come from the release layout of release 1.1, built by one
+`make signoff` from a clean clone of ac983b6 into an empty build folder with
+8 threads, run once to its end in 114 minutes (`runs/release-signoff.rst`).
+Its sign-off run ended in SIGNOFF PASS (28 checks passed, 6 not applicable).
+The project's own rule report fails on the clock trunk layers, so the block is
+**not signed off** (see below). Figures that rest on the SRAMs' typical-only
+Liberty view are estimates (`runs/sram-typical.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +10.5 ps, TNS 0 (TT +132.8, FF +195.7) | sign-off, layout D |
-| Hold, every mode and corner | slack >= 0 | +4.5 ps at FF, +12.0 at TT, +25.7 at SS | sign-off, layout D |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,413 ps in shift at SS | sign-off, layout D |
-| SRAM paths (estimates) | slack >= 0 | SS setup +283.7 ps into an SRAM, FF hold +5.7 ps into an SRAM | `runs/sram-typical.rst`, layout C |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 40.6 ps of 45.2 | sign-off, layout D |
-| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 68.1 / 53.6 / 45.8 ps at SS / TT / FF | `scripts/clock_skew.py`, layout D |
-| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, layout D |
-| Static IR drop | <= 2 % per rail | 1.07 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, layout D |
-| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, layout D |
-| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, layout D |
-| Equivalence, gate-level simulation, rtl check | pass | PASS | sign-off, layout D |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +13.0 ps, TNS 0 (TT +134.5, FF +197.7) | sign-off, release 1.1 |
+| Hold, every mode and corner | slack >= 0 | +4.9 ps at FF, +12.4 at TT, +26.5 at SS | sign-off, release 1.1 |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,402.8 ps in shift at SS | sign-off, release 1.1 |
+| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +294.2 ps into an SRAM; hold into an SRAM +67.9 ps at SS, +7.6 ps at FF | `make sram-timing`, release 1.1 |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 38.5 ps of 45.2 | sign-off, release 1.1 |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 65.4 / 51.7 / 44.4 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.1 |
+| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.1 |
+| Static IR drop | <= 2 % per rail | 1.075 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.1 |
+| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, release 1.1 |
+| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.1 |
+| Equivalence, gate-level simulation, rtl check | pass | PASS; 3 of 28,290 compare points of the rtl check rest on 20,000 random cycles and are not proved | sign-off, release 1.1 |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Bench | every run passes | 12 of 12 runs pass | sign-off, layout D |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, layout D |
-| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, layout D |
-| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, layout D |
-| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, layout D |
-| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.15 % | sign-off and `scripts/utilization.py`, layout D |
-| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, layout D |
-| Rule report | clean | FAIL: 52 trunk shapes on 21 of 148 nets outside M5-M6; padding and M7 reservation clean | `scripts/rule_report.py`, layout D |
-| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,744 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, layout D |
+| Bench | every run passes | 12 of 12 runs pass | sign-off, release 1.1 |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, release 1.1 |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.1 |
+| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.1 |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.1 |
+| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.1 |
+| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.1 |
+| Rule report | clean | FAIL: 52 trunk shapes on 17 of 148 nets outside M5-M6; padding and M7 reservation clean | `scripts/rule_report.py`, release 1.1 |
+| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.1 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout D of this section, built from commit 206b09b. It is
-not signed off: the sign-off command passes, with its release bars, but the
-project's rule report fails on the clock trunk layers, which the requirements
-ask to be clean.
+| Release | Commit | Verdict |
+|---|---|---|
+| 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS; RELEASE_VERDICT; rule report FAIL on the trunk layers, so not signed off |
+| 1.0 | 206b09b (layout D, built in three continued steps) | SIGNOFF PASS with `--release` (lock not compared); rule report FAIL on the trunk layers, not signed off |
+
+Release 1.1 adds to 1.0 the SRAM hold margin in the hold repairs (the
+specification's "SRAM hold margin"), the Liberty check on every port, and the
+make targets that rebuild the SRAM path and trunk records.
 
 `make handoff` writes the views into `build/handoff/` from the final database,
 and `make signoff` ends with it:
@@ -72,15 +74,11 @@ and `make signoff` ends with it:
 | Rule report | the output of `scripts/rule_report.py` on the final database |
 
 `scripts/handoff_lef.py` checks the abstract's pins, edges and reserved tracks
-(PASS, 8 items on layout D), and `scripts/handoff_liberty.py` holds each view
-to the layout's own timing within 2 ps (PASS, 17 items). Both fail on planted
-faults in `make check-faults`. `doc/integration.rst` is written for the
-engineer who places the block; its figures come from layout C, whose
-floorplan, pins and grid layout D shares.
-
-A `signoff run signoff/murter_rrm.toml --release` on the layout D build ended
-in SIGNOFF PASS with its release bars met (`runs/clean-signoff.rst`). It ran
-in a clone outside the project folder, so the lock was not compared there.
+(PASS, 8 items on release 1.1), and `scripts/handoff_liberty.py` holds every
+arc of every port in each view to the layout's own timing within 2 ps (PASS,
+22 items, 1,061 to 1,063 arcs a view, worst difference 0.0003 ps). Both fail on
+planted faults in `make check-faults`. `doc/integration.rst` is written for
+the engineer who places the block, with the figures of release 1.1.
 
 ## RTL freeze
 
@@ -109,23 +107,29 @@ function and were left in, since removing them needs an RTL change after the
 freeze).
 
 Open, listed in `signoff/pending`:
-- The trunk rule fails on 21 clock trunk nets (52 shapes, 17.8 um on M4).
-  The diagnosed attempt, a step that routes the trunk alone with every other
-  net held, left 16 shapes on 4 nets but broke routing and DRC spacing rules
-  against the held wires, so the final layout does not take it
-  (`runs/trunk-diagnosis.rst`).
+- The trunk rule fails on 17 clock trunk nets of release 1.1 (52 shapes,
+  16.2 um on M4). Three attempts have missed it: the guide move, the
+  held-wire route (16 shapes on 4 nets, but spacing markers against the held
+  wires, `runs/trunk-diagnosis.rst`), and a blockage ECO with every other net
+  kept as signal wiring, in which the router stopped on pins without an access
+  point on untouched nets and read violations into wiring that sign-off passes,
+  even with nothing blocked (`runs/trunk-block.rst`). The other order, the
+  trunk routed alone first, is recorded there too. What limits it is the
+  detailed router, which takes the trunk's layer range as guide cost only and
+  cannot route a chosen set of nets on a routed database.
 
 Also open, without a pending row:
-- The bench's runs took 31.7 s of simulation inside the full run on layout D,
-  and 33 to 43 s under load in the bench's own measurements, against the
+- The bench's runs took 30.7 s of simulation inside the full run on release
+  1.1, and 33 to 43 s under load in the bench's own measurements, against the
   40 s that the sign-off command's notes ask for; the design's evaluation per
   cycle sets it.
 - DRC covers the windows that the command draws (76 of the die's 378), not
   the whole die.
 - The SRAM view is typical-only, so SRAM path slack at SS and FF, the drop
-  and the power are estimates. Hold into the SRAMs at FF keeps only 5.7 ps.
-- `runs/signoff.csv` holds the `--record` figures of layout C; layout D's
-  run was not recorded with `--record`.
+  and the power are estimates. Hold into the SRAMs keeps a margin derived from
+  the kit's flop spread (23 ps at SS, 4 ps at FF), itself an estimate.
+- About 120 cells serve no function (`runs/cell-census.rst`); removing them
+  needs an RTL change.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -150,7 +154,8 @@ placed design against the floorplan and scan targets.
 | `make bench` | lock, design and bench on the RTL |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
 | `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
-| `make trunk-route` | the held-wire trunk route beside the ECO, for its record only |
+| `make trunk-route`, `make trunk-block` | the held-wire trunk route and the trunk blockage ECO beside the ECO, for their records only |
+| `make sram-timing`, `make trunk-sites`, `make trunk-images` | the SRAM path and trunk shape records on the built layout, into `build/records/` |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off run, the project's own checks and the hand-off views |
