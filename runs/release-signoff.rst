@@ -72,8 +72,20 @@ Sign-off
    SIGNOFF PASS murter_rrm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The clone lies outside the project folder, so the lock was not compared in
-that run. ``signoff run signoff/murter_rrm.toml --release --record -j 8`` on the
-same build, from the project folder, RELEASE_RESULT
+that run. On the same build, from the project folder, the command takes
+``--record`` and ``--release`` only in runs of their own (``SIGNOFF ERROR: CI
+and releases compare figures with the record; write it in a run of your
+own``), so two more runs followed, 8 jobs each. ``signoff run
+signoff/murter_rrm.toml --record`` wrote ``runs/signoff.csv`` with the lock
+compared (SIGNOFF PASS, 28 passed), and ``signoff run signoff/murter_rrm.toml
+--release`` then compared the figures with that record:
+
+.. code-block:: text
+
+   SIGNOFF PASS murter_rrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives the release bars as met. The figures below are the first
+run's, which the two later runs repeated.
 
 .. list-table::
    :header-rows: 1

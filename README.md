@@ -20,7 +20,9 @@ The specification is in `doc/spec.rst`, the ports and registers in
 The figures below come from the release layout of release 1.1, built by one
 `make signoff` from a clean clone of ac983b6 into an empty build folder with
 8 threads, run once to its end in 114 minutes (`runs/release-signoff.rst`).
-Its sign-off run ended in SIGNOFF PASS (28 checks passed, 6 not applicable).
+Its sign-off run ended in SIGNOFF PASS (28 checks passed, 6 not applicable), and
+`signoff run --record` and `signoff run --release` on that build from the
+project folder passed too (29 passed, the lock compared, release bars met).
 The project's own rule report fails on the clock trunk layers, so the block is
 **not signed off** (see below). Figures that rest on the SRAMs' typical-only
 Liberty view are estimates (`runs/sram-typical.rst`).
@@ -53,7 +55,7 @@ Liberty view are estimates (`runs/sram-typical.rst`).
 
 | Release | Commit | Verdict |
 |---|---|---|
-| 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS; RELEASE_VERDICT; rule report FAIL on the trunk layers, so not signed off |
+| 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS, and with `--release` from the project folder (29 passed, the lock compared, release bars met); rule report FAIL on the trunk layers, so not signed off |
 | 1.0 | 206b09b (layout D, built in three continued steps) | SIGNOFF PASS with `--release` (lock not compared); rule report FAIL on the trunk layers, not signed off |
 
 Release 1.1 adds to 1.0 the SRAM hold margin in the hold repairs (the
