@@ -153,6 +153,8 @@ Own checks
      - PASS, 8 items
    * - Liberty hand-off check
      - PASS, 22 items, 1,061 to 1,063 arcs a view, worst difference 0.0003 ps
+   * - Planted faults (``make check-faults``, on the same build)
+     - PASS, every own check and every hand-off check fails on its fault
 
 SRAM paths (estimates)
 ----------------------
