@@ -47,7 +47,7 @@ FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_
 	lib/clock.tcl)
 FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts grt route final eco trunk-route trunk-block clean-flow
+.PHONY: synth floorplan place cts grt route final eco trunk-route trunk-block trunk-keepout clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -142,6 +142,32 @@ $(FLOW_ECO)/5_6_block.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_BLOCK_PY)
 		$(FLOW_DIR)/trunk_block.py $< $@ > $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log; rm -f $@; exit 1; }
 	grep "^trunk_block:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log
+
+# Route the placement again from its global route with the clock trunk keep-out sites blocked
+# (flow/trunk_keepout.txt, flow/trunk_keepout.py), in a variant of its own, and read the rule report on
+# it. The fifth pass left 7 shapes on 2 nets, so the final layout does not take this route yet
+# (runs/trunk-keepout.rst); make trunk-keepout rebuilds that pass for the record. The route is repeated
+# exactly only with the flow's 8 threads.
+FLOW_KEEPOUT := $(FLOW_BUILD)/results/asap7/murter_rrm/keepout
+FLOW_KEEPOUT_IN := $(FLOW_DIR)/trunk_keepout.txt $(FLOW_DIR)/trunk_keepout.py $(FLOW_DIR)/route_keepout.tcl \
+	$(FLOW_DIR)/route_keepout_lift.tcl $(FLOW_ROOT)/scripts/rule_report.py $(FLOW_ROOT)/scripts/checklib.py \
+	$(FLOW_ROOT)/design.json
+
+trunk-keepout: $(FLOW_KEEPOUT)/5_2_route.odb
+
+$(FLOW_KEEPOUT)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEEPOUT_IN)
+	@echo "flow: detailed route with the clock trunk keep-out"
+	rm -rf $(FLOW_KEEPOUT) && mkdir -p $(FLOW_KEEPOUT)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_KEEPOUT)/
+	cd $(FLOW_BUILD) && openroad -python -exit -no_splash -threads 1 $(FLOW_DIR)/trunk_keepout.py plan \
+		$(FLOW_KEEPOUT)/5_1_grt.odb $(FLOW_DIR)/trunk_keepout.txt $(FLOW_KEEPOUT)/trunk_keepout.rects < /dev/null
+	$(FLOW_ORFS) FLOW_VARIANT=keepout PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout.tcl \
+		POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout_lift.tcl TRUNK_KEEPOUT_RECTS=$(FLOW_KEEPOUT)/trunk_keepout.rects \
+		do-5_2_route || { rm -f $@; exit 1; }
+	@cd $(FLOW_ROOT) && python3 scripts/rule_report.py $@ > $(FLOW_KEEPOUT)/rules.log; status=$$?; \
+		grep "^rule_report: \(PASS\|FAIL\) *a:\|^rule_report: trunk .* outside" $(FLOW_KEEPOUT)/rules.log; \
+		if [ $$status -gt 1 ] || ! grep -q "^rule_report \(PASS\|FAIL\)" $(FLOW_KEEPOUT)/rules.log; then \
+			tail -20 $(FLOW_KEEPOUT)/rules.log; echo "trunk-keepout: the rule report did not run"; rm -f $@; exit 1; fi
 
 # Bring late port registers back into the window round the mean arrival, by the SLVT twin of their leaf
 # buffer, whose footprint and pins are the same, so no wire changes
