@@ -496,9 +496,10 @@ The block passed the sign-off command on the release layout. These points
 stay open:
 
 * The clock trunk rule fails on 17 of 148 trunk nets, with 52 shapes outside
-  M5 and M6 (16.2 um on M4, 1.9 um on M3, 2.7 um on M2, 29 vias), after three
-  attempts (``scripts/rule_report.py``). The padding and M7 reservation items
-  of the rule report pass.
+  M5 and M6 (16.2 um on M4, 1.9 um on M3, 2.7 um on M2, 29 vias), after four
+  attempts (``scripts/rule_report.py``). A keep-out route of the same
+  placement, which is not the release layout, left 7 shapes on 2 nets. The
+  padding and M7 reservation items of the rule report pass.
 * The block has 70,881 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS

@@ -165,6 +165,39 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.18 %
      - 70,881 (taps aside)
+   * - ``trunk-keepout.rst`` keep-out pass 3 on release 1.1's placement
+     - 12
+     - GDS after ECO, continued from the keep-out route, full sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 (76 of 378 windows); 32 trunk shapes on 7 nets
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
+   * - ``trunk-keepout.rst`` keep-out pass 4
+     - 12
+     - GDS after ECO, continued from the keep-out route, full sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 (76 of 378 windows); 13 trunk shapes on 3 nets
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
+   * - ``trunk-keepout.rst`` keep-out pass 5
+     - 12
+     - GDS after ECO, continued from the keep-out route, sign-off of 7 checks
+     - +10.8 (sign-off)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 (76 of 378 windows); 7 trunk shapes on 2 nets
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

@@ -48,7 +48,7 @@ Liberty view are estimates (`runs/sram-typical.rst`).
 | Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.1 |
 | Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.1 |
 | Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.1 |
-| Rule report | clean | FAIL: 52 trunk shapes on 17 of 148 nets outside M5-M6; padding and M7 reservation clean | `scripts/rule_report.py`, release 1.1 |
+| Rule report | clean | FAIL: 52 trunk shapes on 17 of 148 nets outside M5-M6; padding and M7 reservation clean. Best on a keep-out route of the same placement, outside the release: 7 shapes on 2 nets (`runs/trunk-keepout.rst`) | `scripts/rule_report.py`, release 1.1; `make trunk-keepout` |
 | Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.1 |
 
 ## Releases
@@ -110,15 +110,23 @@ freeze).
 
 Open, listed in `signoff/pending`:
 - The trunk rule fails on 17 clock trunk nets of release 1.1 (52 shapes,
-  16.2 um on M4). Three attempts have missed it: the guide move, the
+  16.2 um on M4). Four attempts have missed it: the guide move, the
   held-wire route (16 shapes on 4 nets, but spacing markers against the held
-  wires, `runs/trunk-diagnosis.rst`), and a blockage ECO with every other net
-  kept as signal wiring, in which the router stopped on pins without an access
-  point on untouched nets and read violations into wiring that sign-off passes,
-  even with nothing blocked (`runs/trunk-block.rst`). The other order, the
-  trunk routed alone first, is recorded there too. What limits it is the
-  detailed router, which takes the trunk's layer range as guide cost only and
-  cannot route a chosen set of nets on a routed database.
+  wires, `runs/trunk-diagnosis.rst`), a blockage ECO on the routed database,
+  in which the router stopped on pins without an access point on untouched
+  nets (`runs/trunk-block.rst`, with the trunk-first order), and keep-out
+  sites blocked in a full detailed route of the same placement
+  (`runs/trunk-keepout.rst`, `make trunk-keepout`). The keep-out route's
+  fifth pass is the best figure: 7 shapes on 2 nets with 0 routing
+  violations, on a layout that passed the sign-off command's routing, DRC,
+  LVS and timing checks (the full sign-off run, SIGNOFF PASS, was made on the
+  fourth pass, with 13 shapes on 3 nets). It is not in the release flow,
+  because its rule report is not clean. What limits it: the detailed router
+  takes the trunk's layer range as guide cost only; a site drawn on a
+  one-track jog of an M5 run moves the jog to the site's edge (the jogs of
+  one net first appeared at the edges of another net's site); and an M2 link
+  between two loads in one row runs through the access windows that an M2
+  site must leave round every pin.
 
 Also open, without a pending row:
 - The bench's runs took 30.7 s of simulation inside the full run on release
@@ -157,6 +165,7 @@ placed design against the floorplan and scan targets.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
 | `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
 | `make trunk-route`, `make trunk-block` | the held-wire trunk route and the trunk blockage ECO beside the ECO, for their records only |
+| `make trunk-keepout` | the detailed route with the clock trunk keep-out sites (`flow/trunk_keepout.txt`) blocked, from the global route into the `keepout` variant, and its rule report, for its record only (8 threads repeat it exactly) |
 | `make sram-timing`, `make trunk-sites`, `make trunk-images` | the SRAM path and trunk shape records on the built layout, into `build/records/` |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
