@@ -127,9 +127,9 @@ The route ended clean after 58 minutes:
 ``clknet_2_1_0_clk_eng`` moved once more to just outside its joined site
 (67.62 to 77.70 um in y). These jogs first appeared in pass 3, at the two
 edges of the site of ``clknet_6_23__leaf_clk_eng``, which the run crosses:
-most likely the signal nets that a site keeps off M4 cross it on M5, the
-trunk run gives up its M5 track to them inside the site and comes back at
-its edge, so that a site drawn on such a jog makes the next one.
+the signal nets that a site keeps off M4 may cross it on M5, so that the
+trunk run gives up its M5 track inside the site; but pass 6 below, with the
+site moved off the run, still left a jog on it.
 The M2 link of ``clknet_6_4__leaf_clk_eng`` (1.06 um between two loads in one
 row) stayed at the same place in every pass, because an M2 site must leave a
 window round every pin, and the link runs through them.
@@ -279,6 +279,12 @@ Summary
      - 2
      - 0
      - 58
+   * - Keep-out pass 6
+     - 28, 722
+     - 10
+     - 3
+     - 0
+     - 57
 
 Passes 3 to 5 ran beside other runs on the machine, so their times are
 longer than the flow's 42 minutes alone.
@@ -308,6 +314,13 @@ once it had placed the 734 obstructions; it was not run to its end.
 The route is not in the release flow, because its rule report is not clean.
 The sign-off runs above continued copied build folders from the routed
 database rather than building from a clean checkout, and compared no lock.
-No sixth pass was run: the jogs of ``clknet_2_1_0_clk_eng`` move to the edge
-of each site drawn on them, and an M2 site cannot close the link of
-``clknet_6_4__leaf_clk_eng`` while it keeps every pin's window open.
+A sixth pass (57 minutes, not committed) took the sites of
+``clknet_2_1_0_clk_eng`` off and moved the west edge of the site of
+``clknet_6_23__leaf_clk_eng`` from 103.524 to 104.0 um, off that run. It
+ended with 0 router violations and 10 shapes on 3 nets: the run of
+``clknet_2_1_0_clk_eng`` still jogged on M4, now at 72.9 to 73.0 um inside
+the old site's span, so the jog is not made by the site alone, and
+``clknet_4_0_0_clk_bb_regs`` gained a 2.2 um M4 escape. Pass 5 stays the best
+figure, and ``flow/trunk_keepout.txt`` holds its sites. An M2 site cannot
+close the link of ``clknet_6_4__leaf_clk_eng`` while it keeps every pin's
+window open.
