@@ -158,7 +158,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # Route, unless the repair changed no cell. Should the router stop on a pin that it finds without an
 # access point (DRT-1231), drop that net's wires as well and route again.
+# The clock trunk keep-out of the routing stage holds in this route too (flow/route_keepout.tcl)
 if {[llength $changed] > 0} {
+    source $::env(FLOW_DIR)route_keepout.tcl
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -171,6 +173,7 @@ if {[llength $changed] > 0} {
         }
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
         if {[llength $pins] == 0 || $attempt >= 3} {
+            source $::env(FLOW_DIR)route_keepout_lift.tcl
             error "ECO: detailed routing failed: $message"
         }
         foreach {match name} $pins {
@@ -183,6 +186,7 @@ if {[llength $changed] > 0} {
             puts "ECO: no access point on $name, [$net getName] routed again"
         }
     }
+    source $::env(FLOW_DIR)route_keepout_lift.tcl
 }
 
 if {![design_is_routed]} {

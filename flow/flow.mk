@@ -47,7 +47,7 @@ FLOW_ROUTE_TCL := $(addprefix $(FLOW_DIR)/,route_pre.tcl route_layers.tcl route_
 	lib/clock.tcl)
 FLOW_FINAL_TCL := $(addprefix $(FLOW_DIR)/,final_pre.tcl padding.tcl report_timing.tcl layout_image.tcl lib/timing.tcl)
 
-.PHONY: synth floorplan place cts grt route final eco trunk-route trunk-block trunk-keepout clean-flow
+.PHONY: synth floorplan place cts grt route final eco trunk-route trunk-block clean-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -86,9 +86,25 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROU
 	@echo "flow: global routing"
 	$(FLOW_ORFS) do-5_1_grt || { rm -f $@; exit 1; }
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	@echo "flow: detailed routing and fill"
-	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || { rm -f $@; exit 1; }
+# The detailed router takes the clock trunk's M5-M6 range as guide cost only, so the route blocks the
+# keep-out sites (flow/trunk_keepout.txt) less every pin's access window, and lifts the obstructions
+# before it writes the database (flow/trunk_keepout.py, runs/trunk-keepout.rst). The sites were drawn
+# on this placement as the flow's 8 threads build it.
+FLOW_KEEPOUT_IN := $(FLOW_DIR)/trunk_keepout.txt $(FLOW_DIR)/trunk_keepout.py $(FLOW_DIR)/route_keepout.tcl \
+	$(FLOW_DIR)/route_keepout_lift.tcl $(FLOW_ROOT)/scripts/rule_report.py $(FLOW_ROOT)/scripts/checklib.py \
+	$(FLOW_ROOT)/design.json
+FLOW_KEEPOUT_RECTS := $(FLOW_RESULTS)/trunk_keepout.rects
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEEPOUT_IN)
+	@echo "flow: detailed routing with the clock trunk keep-out, and fill"
+	cd $(FLOW_BUILD) && openroad -python -exit -no_splash -threads 1 $(FLOW_DIR)/trunk_keepout.py plan \
+		$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/trunk_keepout.txt $(FLOW_KEEPOUT_RECTS) < /dev/null \
+		|| { rm -f $@; exit 1; }
+	$(FLOW_ORFS) PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout.tcl POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout_lift.tcl \
+		TRUNK_KEEPOUT_RECTS=$(FLOW_KEEPOUT_RECTS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		|| { rm -f $@; exit 1; }
+	grep -q "^Clock trunk keep-out: [1-9][0-9]* obstructions lifted" $(FLOW_BUILD)/logs/asap7/murter_rrm/base/5_2_route.log \
+		|| { echo "flow: the detailed route did not place and lift the keep-out"; rm -f $@; exit 1; }
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_FINAL_TCL)
 	@echo "flow: final"
@@ -102,16 +118,16 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_S
 # one corner, because the port budgets' mean clock arrival mixes the corners in one session and then
 # misreads the port paths' hold by about 4 ps.
 $(FLOW_ECO)/5_5_eco_fast.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/lib/sram_hold.tcl \
-	$(FLOW_FINAL_TCL)
+	$(FLOW_FINAL_TCL) $(FLOW_KEEPOUT_IN)
 	@echo "flow: ECO"
 	rm -rf $(FLOW_ECO) && mkdir -p $(FLOW_ECO)
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO)/5_route.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow \
 		CORNERS=slow ECO_INPUT=$(FLOW_RESULTS)/6_final.odb ECO_OUTPUT=$(FLOW_ECO)/5_4_eco_slow.odb \
-		|| { rm -f $@; exit 1; }
+		TRUNK_KEEPOUT_RECTS=$(FLOW_KEEPOUT_RECTS) || { rm -f $@; exit 1; }
 	$(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast \
 		CORNERS=fast ECO_INPUT=$(FLOW_ECO)/5_4_eco_slow.odb ECO_OUTPUT=$(FLOW_ECO)/5_5_eco_fast.odb \
-		ECO_SDC=$(FLOW_ECO)/5_5_eco_fast.sdc || { rm -f $@; exit 1; }
+		ECO_SDC=$(FLOW_ECO)/5_5_eco_fast.sdc TRUNK_KEEPOUT_RECTS=$(FLOW_KEEPOUT_RECTS) || { rm -f $@; exit 1; }
 
 # Route the clock trunk nets again on M5-M6 with every other wire held. The step meets the trunk rule
 # but breaks end-of-line and corner spacing rules against the held wires, so the final layout does not
@@ -142,32 +158,6 @@ $(FLOW_ECO)/5_6_block.odb: $(FLOW_ECO)/5_5_eco_fast.odb $(FLOW_BLOCK_PY)
 		$(FLOW_DIR)/trunk_block.py $< $@ > $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log; rm -f $@; exit 1; }
 	grep "^trunk_block:" $(FLOW_BUILD)/logs/asap7/murter_rrm/eco/5_6_block.log
-
-# Route the placement again from its global route with the clock trunk keep-out sites blocked
-# (flow/trunk_keepout.txt, flow/trunk_keepout.py), in a variant of its own, and read the rule report on
-# it. The fifth pass left 7 shapes on 2 nets, so the final layout does not take this route yet
-# (runs/trunk-keepout.rst); make trunk-keepout rebuilds that pass for the record. The route is repeated
-# exactly only with the flow's 8 threads.
-FLOW_KEEPOUT := $(FLOW_BUILD)/results/asap7/murter_rrm/keepout
-FLOW_KEEPOUT_IN := $(FLOW_DIR)/trunk_keepout.txt $(FLOW_DIR)/trunk_keepout.py $(FLOW_DIR)/route_keepout.tcl \
-	$(FLOW_DIR)/route_keepout_lift.tcl $(FLOW_ROOT)/scripts/rule_report.py $(FLOW_ROOT)/scripts/checklib.py \
-	$(FLOW_ROOT)/design.json
-
-trunk-keepout: $(FLOW_KEEPOUT)/5_2_route.odb
-
-$(FLOW_KEEPOUT)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_KEEPOUT_IN)
-	@echo "flow: detailed route with the clock trunk keep-out"
-	rm -rf $(FLOW_KEEPOUT) && mkdir -p $(FLOW_KEEPOUT)
-	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_KEEPOUT)/
-	cd $(FLOW_BUILD) && openroad -python -exit -no_splash -threads 1 $(FLOW_DIR)/trunk_keepout.py plan \
-		$(FLOW_KEEPOUT)/5_1_grt.odb $(FLOW_DIR)/trunk_keepout.txt $(FLOW_KEEPOUT)/trunk_keepout.rects < /dev/null
-	$(FLOW_ORFS) FLOW_VARIANT=keepout PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout.tcl \
-		POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/route_keepout_lift.tcl TRUNK_KEEPOUT_RECTS=$(FLOW_KEEPOUT)/trunk_keepout.rects \
-		do-5_2_route || { rm -f $@; exit 1; }
-	@cd $(FLOW_ROOT) && python3 scripts/rule_report.py $@ > $(FLOW_KEEPOUT)/rules.log; status=$$?; \
-		grep "^rule_report: \(PASS\|FAIL\) *a:\|^rule_report: trunk .* outside" $(FLOW_KEEPOUT)/rules.log; \
-		if [ $$status -gt 1 ] || ! grep -q "^rule_report \(PASS\|FAIL\)" $(FLOW_KEEPOUT)/rules.log; then \
-			tail -20 $(FLOW_KEEPOUT)/rules.log; echo "trunk-keepout: the rule report did not run"; rm -f $@; exit 1; fi
 
 # Bring late port registers back into the window round the mean arrival, by the SLVT twin of their leaf
 # buffer, whose footprint and pins are the same, so no wire changes

@@ -162,10 +162,9 @@ placed design against the floorplan and scan targets.
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | lock, design and bench on the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow`; the detailed route blocks the clock trunk keep-out sites of `flow/trunk_keepout.txt` (8 threads repeat it exactly) |
 | `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
 | `make trunk-route`, `make trunk-block` | the held-wire trunk route and the trunk blockage ECO beside the ECO, for their records only |
-| `make trunk-keepout` | the detailed route with the clock trunk keep-out sites (`flow/trunk_keepout.txt`) blocked, from the global route into the `keepout` variant, and its rule report, for its record only (8 threads repeat it exactly) |
 | `make sram-timing`, `make trunk-sites`, `make trunk-images` | the SRAM path and trunk shape records on the built layout, into `build/records/` |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
