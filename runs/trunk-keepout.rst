@@ -134,6 +134,109 @@ The M2 link of ``clknet_6_4__leaf_clk_eng`` (1.06 um between two loads in one
 row) stayed at the same place in every pass, because an M2 site must leave a
 window round every pin, and the link runs through them.
 
+Pass 7 kept pass 5's sites with two changes drawn by hand. The M4 site of
+``clknet_2_1_0_clk_eng`` now covers the net's whole M5 run, from its pin's
+window to its M6 via (102.084 to 105.204 um in x, 62.4 to 82.0 um in y), so
+that no jog of the run can move to a site's edge. And a new kind of site, a
+fence, closes M2 between the own-pin windows of the two abutted loads of
+``clknet_6_4__leaf_clk_eng`` (``clkbuf_leaf_140_clk_eng`` and
+``clkload118``), 30.822 to 30.888 um in x and 75.860 to 76.150 um in y: a
+fence is blocked as drawn, with no window, since no other pin needs that
+area for its access (``flow/trunk_keepout.py``, the eighth field
+``fence``). The route ran as the flow's routing stage, in one clean
+``make signoff`` of the commit that took the keep-out into the flow
+(``runs/release-1.2.rst``), with 8 threads, and took 103 minutes. Its
+violations after each iteration were 29,683, 3,434, 2,399, 519, 261, 217,
+187, 138, 86, 12, 11, 11 and 0.
+
+.. code-block:: text
+
+   trunk_keepout: M2 site of clknet_0_clk_ring at (149.136, 121.254) um left open under an M3 site
+   trunk_keepout: fence of clknet_6_4__leaf_clk_eng on M2 at (30.822, 75.860)-(30.888, 76.150) um blocked as drawn
+   trunk_keepout: 30 sites give 755 obstructions (469 on M2, 18 on M3, 245 on M4, 23 on M7)
+   Clock trunk keep-out: 755 obstructions lifted
+   [INFO DRT-0199]   Number of violations = 0.
+   rule_report:   clknet_6_4__leaf_clk_eng: M4 at (30.309, 76.080)-(31.377, 76.104) um
+   rule_report: FAIL        a: clock trunk wire on M5-M6 only, apart from pin access: 148 trunk nets, 1 shapes outside M5-M6 and the 1 um pin reach on 1 nets
+
+The jogs of ``clknet_2_1_0_clk_eng`` were gone. The fence closed the M2 link
+of ``clknet_6_4__leaf_clk_eng``, and the router joined the two loads on M4
+instead, one layer up, through the same gap: an M4 wire from the via stack
+of ``clkbuf_leaf_140_clk_eng`` (x 30.321 um) over the via down from the
+net's M5 run (x 30.492 um) to the stack of ``clkload118`` (x 31.365 um),
+which the driver ``clkbuf_6_4__f_clk_eng``, abutted on the other side,
+reaches on M2. That wire carries the driver's current to the M5 run, and it
+lies within the 1 um reach of neither pin as a whole. A fence on M3 and M4
+as well would need another full route of 103 minutes, and the router could
+move the link again, so the last shape was mended by an edit of the routed
+wiring instead.
+
+Trunk wire edit
+---------------
+
+``flow/trunk_edit.py`` edits a net's routed wiring as ``flow/trunk_edits.txt``
+lists it, each line a routing statement of the net as DEF writes it (a
+segment, a via or a patch) to remove or to add. For
+``clknet_6_4__leaf_clk_eng`` it takes off the M4 link from x 30.492 to 31.365
+um and the stack of ``clkload118`` above M2 (its M2-M3 and M3-M4 vias, the M3
+stub and its patch), and starts the driver's M6 wire, which runs east from the
+driver's own via stack at x 32.172 um on the track at y 76.688 um, at x
+30.492 um instead, over a new M5-M6 via on the run. ``clkload118`` keeps its
+M2 access from the driver's pin, within the driver's reach;
+``clkbuf_leaf_140_clk_eng`` keeps its 0.17 um M4 stub to the run's M4-M5 via.
+The driver now reaches the run on M5 and M6. The M6 track was free from x
+30.0 to 32.6 um, as were the tracks on either side, and the supply's M5
+stripes at x 31.56 and 31.75 um lie below the new M6 wire, where the grid
+has no M6 shape.
+
+The step fails unless every statement to remove is in the net's routing
+exactly once, writes the net's wire again from the edited statements,
+compares the net's routing in a DEF of the edited database with them, checks
+that a wire touches every pin of the net, and runs the detailed router's
+design rule checker (``drt::check_drc``) in a box 2 um round the edits before
+and after the edit; either must find no marker. It runs in the flow's routing
+stage, after the detailed route and fill, on ``5_route.odb`` (its input kept
+as ``5_route_unedited.odb``). On the route of pass 7:
+
+.. code-block:: text
+
+   trunk_edit: clknet_6_4__leaf_clk_eng: 119 routing statements, 6 removed, 3 added
+   trunk_edit: design rule checker before the edit: 0 markers in (28.321, 74.092)-(37.964, 78.688) um
+   trunk_edit: clknet_6_4__leaf_clk_eng: wire written again, 116 statements, every pin touched
+   trunk_edit: design rule checker after the edit: 0 markers
+   rule_report: PASS        a: clock trunk wire on M5-M6 only, apart from pin access: 148 trunk nets, 0 shapes outside M5-M6 and the 1 um pin reach on 0 nets
+   rule_report PASS: 4 items
+
+The checker was seen to fail once on a bad edit: the same edits with an M5
+wire added across the supply's VSS stripe (``M5 ( 31620 76200 ) ( * 76688
+)``) stopped the step, and no database was written:
+
+.. code-block:: text
+
+   trunk_edit: design rule checker after the edit: 1 markers
+   violation type: Short
+   	srcs: net:clknet_6_4__leaf_clk_eng net:VSS
+   	bbox = (31.6080, 76.1880) - (31.6320, 76.7000) on Layer M5
+   trunk_edit: ERROR: the edit breaks a design rule
+
+The edits are written for this route: another placement or thread count
+routes differently, and the step then stops at its first check. Should the
+ECO ever repair a cell, it routes every net again from its guide, with the
+keep-out but without the edit, and the link could come back; the rule report
+on the final database would show it. On this layout the ECO repairs nothing
+at SS or FF, so the edited wiring reaches the final layout unchanged.
+
+.. figure:: trunk-edit-link-before.png
+
+   ``clknet_6_4__leaf_clk_eng`` on the keep-out route of pass 7: the M4 link
+   between the stacks of ``clkbuf_leaf_140_clk_eng`` (left) and
+   ``clkload118``.
+
+.. figure:: trunk-edit-link-after.png
+
+   The same site after the edit: the M6 wire runs on from the driver to the
+   M5 run, and only the 0.17 um M4 stub to the run's via is left.
+
 Sign-off of the keep-out layouts
 --------------------------------
 
@@ -285,9 +388,23 @@ Summary
      - 3
      - 0
      - 57
+   * - Keep-out pass 7 (the flow's routing stage)
+     - 30, 755
+     - 1
+     - 1
+     - 0
+     - 103
+   * - Pass 7 and the trunk wire edit (the flow)
+     - 30, 755
+     - 0
+     - 0
+     - 0 (and 0 markers of the router's checker round the edit)
+     - 103, and 1 for the edit
 
 Passes 3 to 5 ran beside other runs on the machine, so their times are
-longer than the flow's 42 minutes alone.
+longer than the flow's 42 minutes alone. Pass 7 ran alone, on the machine of
+the later session, where the route's first two iterations took about 22
+minutes each.
 
 How the sites file was made, and what was not run
 -------------------------------------------------
@@ -300,27 +417,29 @@ been blocked; pass 3 cut the M2 and M3 sites from 1.5 to 0.6 um round their
 shapes; and pass 4 set the M3 site of ``clknet_0_clk_ring`` to the box round
 its pass 1 site and its pass 3 shape at 0.6 um, in place of the script's
 growth to 1.2 um. The script's own rules changed between passes as told
-above; the committed script is that of pass 5, and
-``flow/trunk_keepout.py plan`` on release 1.1's global route with the
-committed sites gives pass 5's 734 obstructions (468 on M2, 18 on M3, 225 on
-M4, 23 on M7).
+above. Pass 7's two changes were drawn by hand: the M4 site of
+``clknet_2_1_0_clk_eng`` over its whole run, and the fence. The committed
+script is that of pass 7, and ``flow/trunk_keepout.py plan`` with the
+committed sites gave 755 obstructions (469 on M2, 18 on M3, 245 on M4, 23 on
+M7) on release 1.1's global route and on that of the clean build of pass 7,
+whose flow up to the global route is release 1.1's.
 
-The passes ran the flow's routing stage (``do-5_2_route`` with the keep-out
-hooks and 8 threads) from a script outside the repository on a copy of the
-release 1.1 build folder. ``make trunk-keepout``, which runs the same stage
-in a ``keepout`` variant, was started on the release 1.1 build and stopped
-once it had placed the 734 obstructions; it was not run to its end.
+Passes 1 to 6 ran the flow's routing stage (``do-5_2_route`` with the
+keep-out hooks and 8 threads) from a script outside the repository on a copy
+of the release 1.1 build folder. Pass 7 is the flow's own routing stage: the
+keep-out route and then the trunk wire edit run in ``make route``, so the
+former ``make trunk-keepout`` target is gone.
 
-The route is not in the release flow, because its rule report is not clean.
-The sign-off runs above continued copied build folders from the routed
-database rather than building from a clean checkout, and compared no lock.
-A sixth pass (57 minutes, not committed) took the sites of
-``clknet_2_1_0_clk_eng`` off and moved the west edge of the site of
+The sign-off runs of passes 3 to 5 continued copied build folders from the
+routed database rather than building from a clean checkout, and compared no
+lock. Pass 7 was built by one clean ``make signoff``, and its edited layout
+by ``make eco`` continued on a copy of that build after the edit
+(``runs/release-1.2.rst``). A sixth pass (57 minutes, not committed) took the
+sites of ``clknet_2_1_0_clk_eng`` off and moved the west edge of the site of
 ``clknet_6_23__leaf_clk_eng`` from 103.524 to 104.0 um, off that run. It
 ended with 0 router violations and 10 shapes on 3 nets: the run of
 ``clknet_2_1_0_clk_eng`` still jogged on M4, now at 72.9 to 73.0 um inside
 the old site's span, so the jog is not made by the site alone, and
-``clknet_4_0_0_clk_bb_regs`` gained a 2.2 um M4 escape. Pass 5 stays the best
-figure, and ``flow/trunk_keepout.txt`` holds its sites. An M2 site cannot
+``clknet_4_0_0_clk_bb_regs`` gained a 2.2 um M4 escape. An M2 site cannot
 close the link of ``clknet_6_4__leaf_clk_eng`` while it keeps every pin's
-window open.
+window open, which is why pass 7 drew a fence.
