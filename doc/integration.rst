@@ -9,11 +9,12 @@ report stream and the register ring use the north edge. ``clk_bb`` and the test
 and reset pins of its domain sit on the south edge. The block contains eleven
 SRAM macros and runs its own power grid up to M9, where you connect it.
 
-Every figure here comes from the release layout of release 1.1, the ECO
-layout that ``make signoff`` builds from a clean checkout, and the hand-off
-views are written from it. The figures are read from its final database, from
-the sign-off run on it and the project's own checks on the same layout (run
-record "Release 1.1 sign-off"), and from the checks of the hand-off views. The
+Every figure here comes from the release layout of release 1.2, the ECO
+layout of the flow with the clock trunk keep-out route and the trunk wire
+edit, and the hand-off views are written from it. The figures are read from
+its final database, from the sign-off run on it and the project's own checks
+on the same layout (run record "Release 1.2 sign-off"), and from the checks of
+the hand-off views. The
 SRAM paths of the release layout were timed in func mode at SS and FF with
 sign-off's parasitics and libraries, by the method of the run record "SRAM
 paths on the typical view".
@@ -268,24 +269,24 @@ extracted parasitics.
      - FF
      - Run
    * - ``clk_bb`` mean arrival at the registers
-     - 334.2 ps
-     - 246.6 ps
-     - 196.9 ps
+     - 334.9 ps
+     - 247.0 ps
+     - 197.2 ps
      - sign-off
    * - ``clk_bb`` arrival at flop clock pins
-     - 311.9 to 377.3 ps
-     - 229.5 to 281.2 ps
-     - 182.5 to 226.9 ps
+     - 312.1 to 378.2 ps
+     - 229.5 to 281.8 ps
+     - 182.5 to 227.4 ps
      - ``scripts/clock_skew.py``
    * - ``clk_bb`` arrival at SRAM clock pins
-     - 328.6 to 369.5 ps
-     - 242.7 to 275.9 ps
-     - 193.9 to 222.9 ps
+     - 328.7 to 370.1 ps
+     - 242.7 to 276.3 ps
+     - 194.0 to 223.2 ps
      - ``scripts/clock_skew.py``
    * - ``clk_bb`` skew, 8,892 sinks with the SRAMs (limit 80 ps)
-     - 65.4 ps
-     - 51.7 ps
-     - 44.4 ps
+     - 66.0 ps
+     - 52.3 ps
+     - 44.9 ps
      - ``scripts/clock_skew.py``
    * - ``clk_ring`` mean arrival at the registers
      - 89.3 ps
@@ -296,15 +297,17 @@ extracted parasitics.
      - 9.9 ps
      - 8.7 ps
      - 8.9 ps
-     - sign-off (register arrivals)
+     - sign-off (register arrivals) of release 1.1, not measured again on
+       release 1.2, whose keep-out route changed the wiring of the
+       ``clk_ring`` trunk (its mean arrival stayed within 0.1 ps)
 
 The skew script takes each sink at the middle of its early and late arrival.
-With the SDC's derates the ``clk_bb`` sinks span 99.8, 77.3 and 64.9 ps (late
+With the SDC's derates the ``clk_bb`` sinks span 100.6, 77.9 and 65.4 ps (late
 maximum less early minimum), and the clock gate's clock pin sees the edge
 about 90 ps after the port at SS. Sign-off counts the registers alone and
-gives a ``clk_bb`` skew of 54.5 ps at SS. Its registers on port paths lie
-within 38.5 ps of the mean arrival (the ASAP7 limit is 5 % of the period or
-30 ps, here 45.2 ps), and the worst clock pin slew is 40.2 ps at TT against a
+gives a ``clk_bb`` skew of 55.3 ps at SS. Its registers on port paths lie
+within 38.7 ps of the mean arrival (the ASAP7 limit is 5 % of the period or
+30 ps, here 45.2 ps), and the worst clock pin slew is 41.1 ps at TT against a
 limit of 60 ps. The latest port register and the worst slew are both at the
 clock pin of the ``pt_out_valid`` register. These figures assume that
 ``BUFx2_ASAP7_75t_L`` drives each clock port, as it drives every input.
@@ -316,8 +319,8 @@ Port budgets
 The budgets are the specification's external delays in func mode. They count
 from the mean clock arrival at the block's registers, so a budget of 360 ps
 on an input means the input must settle within 360 ps after the ``clk_bb``
-edge that reaches the block's registers, which is 334.2 ps after the
-``clk_bb`` pin at SS and 196.9 ps at FF. Every minimum delay is 0, so an input
+edge that reaches the block's registers, which is 334.9 ps after the
+``clk_bb`` pin at SS and 197.2 ps at FF. Every minimum delay is 0, so an input
 must not change before that edge and an output may change right after it. The
 budgets assume that ``BUFx2_ASAP7_75t_L`` drives every input and that every
 output drives 5 fF.
@@ -376,10 +379,10 @@ in and out against the 10 ns clocks. Every output comes straight from a flop,
 and ``s_axis_*`` and ``pt_in_*`` are registered in the first flop they meet.
 The SRAM path timing found no timing path from an input port to an SRAM pin,
 or from an SRAM to an output port, other than the ``clk_bb`` tree itself. The
-sign-off run met every budget at SS, TT and FF. Its worst setup path in the
-block runs from ``m_rpt_tready`` to a register of the report unit
-(``u_report/_5108_``) at +13.0 ps at SS, and at TT and FF it ends on
-``u_report/m_rpt_tdata[36]``.
+sign-off run met every budget at SS, TT and FF. Its worst setup path at SS
+lies inside the block, from ``u_drift/beam_index[1]`` to
+``u_drift/best_drift[8]``, at +10.9 ps; at TT and FF it runs from
+``m_rpt_tready`` to ``u_report/m_rpt_tdata[36]``, at +134.8 and +197.9 ps.
 
 Resets
 ======
@@ -464,7 +467,7 @@ clocked by the last ``clk_ring`` flop's clock and holds the bit for half a
 cycle, which covers the later ``clk_bb`` tree. The scan shift simulation
 (``scripts/scan_shift.py``) pushed 2,518 cycles through every chain of the
 final netlist with no mismatch and no unknown bit, and the sign-off run met
-setup in shift mode with +4,403 ps at SS. Only func and shift are timed.
+setup in shift mode with +4,399 ps at SS. Only func and shift are timed.
 Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode.
 
 Figures on the typical-only SRAM view
@@ -475,8 +478,8 @@ at every corner with a 10 % derate on its access time. These figures rest on
 that view and are estimates:
 
 * The slacks of the SRAM paths. At SS the paths into and out of the SRAMs keep
-  at least +294.2 ps of setup in func mode. At FF the paths out of them keep
-  +178.3 ps of hold, and the paths into them only +7.6 ps
+  at least +290.6 ps of setup in func mode. At FF the paths out of them keep
+  +178.2 ps of hold, and the paths into them only +7.6 ps
   (``u_energy/write_data[36]`` to ``wd_in[36]`` of energy bank 2), over the
   view's 50 ps hold check, which the derate does not scale.
 * The SRAM share of power and drop, 6.02 mW each and 66.3 mW in all (sign-off
@@ -495,11 +498,13 @@ What is open
 The block passed the sign-off command on the release layout. These points
 stay open:
 
-* The clock trunk rule fails on 17 of 148 trunk nets, with 52 shapes outside
-  M5 and M6 (16.2 um on M4, 1.9 um on M3, 2.7 um on M2, 29 vias), after four
-  attempts (``scripts/rule_report.py``). A keep-out route of the same
-  placement, which is not the release layout, left 7 shapes on 2 nets. The
-  padding and M7 reservation items of the rule report pass.
+* The rule report passes on the release layout: all 148 clock trunk nets keep
+  to M5 and M6 apart from pin access, every padded cell is legal and no shape
+  lies on a reserved M7 track (``scripts/rule_report.py``). The release
+  layout was built in two steps, a clean ``make signoff`` through the routing
+  stage and then the trunk wire edit and the later stages on a copy of that
+  build folder; one clean ``make signoff`` of the release commit, run once to
+  its end, has not yet repeated it.
 * The block has 70,881 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS

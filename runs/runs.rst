@@ -198,6 +198,28 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.18 %
      - 70,881 (taps aside)
+   * - ``release-1.2.rst`` step 1, one clean make signoff of 6936015 (keep-out pass 7)
+     - 12
+     - GDS after ECO, one clean make signoff, full sign-off
+     - +10.9 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (76 of 378 windows); 1 trunk shape on 1 net; rtl check FAIL in that run
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
+   * - ``release-1.2.rst`` release 1.2, step 2: trunk wire edit and make eco on a copy of step 1
+     - 12
+     - GDS after ECO, full sign-off with ``--record``
+     - +10.9 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (76 of 378 windows); rule report clean
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

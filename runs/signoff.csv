@@ -6,12 +6,12 @@ murter_rrm,core_area_um2,32619.7
 murter_rrm,die_area_um2,34863.8
 murter_rrm,excepted_endpoints,3519
 murter_rrm,exceptions,13
-murter_rrm,hold_slack_ns,0.004908
+murter_rrm,hold_slack_ns,0.003655
 murter_rrm,max_delays_ns,10.9042
 murter_rrm,period_ns,0.904224
-murter_rrm,power_mw,90.0944
-murter_rrm,setup_slack_ns,0.013041
+murter_rrm,power_mw,90.1028
+murter_rrm,setup_slack_ns,0.01091
 murter_rrm,ssb_cycles_per_lane_width,8398
 murter_rrm,synth_cells,68292
 murter_rrm,timed_endpoints,38402
-murter_rrm,wire_length_um,429985
+murter_rrm,wire_length_um,430831

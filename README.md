@@ -17,50 +17,58 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-The figures below come from the release layout of release 1.1, built by one
-`make signoff` from a clean clone of ac983b6 into an empty build folder with
-8 threads, run once to its end in 114 minutes (`runs/release-signoff.rst`).
-Its sign-off run ended in SIGNOFF PASS (28 checks passed, 6 not applicable), and
-`signoff run --record` and `signoff run --release` on that build from the
-project folder passed too (29 passed, the lock compared, release bars met).
-The project's own rule report fails on the clock trunk layers, so the block is
-**not signed off** (see below). Figures that rest on the SRAMs' typical-only
-Liberty view are estimates (`runs/sram-typical.rst`).
+The figures below come from the release layout of release 1.2, built in two
+steps with 8 threads for the flow (`runs/release-1.2.rst`): one
+`make signoff` from a clean clone of 6936015 into an empty build folder, run
+once to its end in 3 h 37 min, which routed with the clock trunk keep-out;
+then, on a copy of that build, the trunk wire edit of 72f744a by the routing
+stage's own recipe and `make eco` from the edited database. On that layout,
+`signoff run --record` from the project folder gave SIGNOFF PASS (28 checks
+passed, the lock compared), `signoff run --release` gave SIGNOFF PASS (29
+passed, the record compared, release bars met), every own check passed and
+the rule report is clean. Because the layout was not built by one `make signoff` of the release
+commit, the block is **not yet declared signed off** (see below). Figures
+that rest on the SRAMs' typical-only Liberty view are estimates
+(`runs/sram-typical.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +13.0 ps, TNS 0 (TT +134.5, FF +197.7) | sign-off, release 1.1 |
-| Hold, every mode and corner | slack >= 0 | +4.9 ps at FF, +12.4 at TT, +26.5 at SS | sign-off, release 1.1 |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,402.8 ps in shift at SS | sign-off, release 1.1 |
-| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +294.2 ps into an SRAM; hold into an SRAM +67.9 ps at SS, +7.6 ps at FF | `make sram-timing`, release 1.1 |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 38.5 ps of 45.2 | sign-off, release 1.1 |
-| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 65.4 / 51.7 / 44.4 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.1 |
-| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.1 |
-| Static IR drop | <= 2 % per rail | 1.075 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.1 |
-| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, release 1.1 |
-| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.1 |
-| Equivalence, gate-level simulation, rtl check | pass | PASS; 3 of 28,290 compare points of the rtl check rest on 20,000 random cycles and are not proved | sign-off, release 1.1 |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +10.9 ps, TNS 0 (TT +134.8, FF +197.9) | sign-off, release 1.2 |
+| Hold, every mode and corner | slack >= 0 | +3.7 ps at FF, +11.3 at TT, +26.1 at SS | sign-off, release 1.2 |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,399.3 ps in shift at SS | sign-off, release 1.2 |
+| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +290.6 ps into an SRAM; hold into an SRAM +68.0 ps at SS, +7.6 ps at FF | `make sram-timing`, release 1.2 |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 38.7 ps of 45.2 | sign-off, release 1.2 |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 66.0 / 52.3 / 44.9 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.2 |
+| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.2 |
+| Static IR drop | <= 2 % per rail | 1.075 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.2 |
+| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, release 1.2 |
+| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.2 |
+| Equivalence, gate-level simulation, rtl check | pass | PASS; 3 of 28,290 compare points of the rtl check rest on 20,000 random cycles and are not proved. The rtl check failed on the same final netlist in step 1's run (see below) | sign-off, release 1.2 |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Bench | every run passes | 12 of 12 runs pass | sign-off, release 1.1 |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, release 1.1 |
-| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.1 |
-| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.1 |
-| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.1 |
-| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.1 |
-| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.1 |
-| Rule report | clean | FAIL: 52 trunk shapes on 17 of 148 nets outside M5-M6; padding and M7 reservation clean. Best on a keep-out route of the same placement, outside the release: 7 shapes on 2 nets (`runs/trunk-keepout.rst`) | `scripts/rule_report.py`, release 1.1; `make trunk-keepout` |
-| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.1 |
+| Bench | every run passes | 12 of 12 runs pass | sign-off, release 1.2 |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, release 1.2 |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.2 |
+| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.2 |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.2 |
+| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.2 |
+| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.2 |
+| Rule report | clean | PASS: 0 shapes outside M5-M6 on 148 trunk nets, padding and M7 reservation clean (the keep-out route alone left 1 shape on 1 net, the trunk wire edit mends it; `runs/trunk-keepout.rst`) | `scripts/rule_report.py`, release 1.2 |
+| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.2 |
 
 ## Releases
 
 | Release | Commit | Verdict |
 |---|---|---|
+| 1.2 | 72f744a (layout built in two steps: a clean `make signoff` of 6936015 through the route, then the trunk wire edit and `make eco` on a copy) | SIGNOFF PASS with `--record` from the project folder (28 passed, the lock compared); and with `--release` (29 passed, the record compared, release bars met); every own check PASS with a clean rule report; not yet built by one `make signoff` of the release commit, so not declared signed off |
 | 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS, and with `--release` from the project folder (29 passed, the lock compared, release bars met); rule report FAIL on the trunk layers, so not signed off |
 | 1.0 | 206b09b (layout D, built in three continued steps) | SIGNOFF PASS with `--release` (lock not compared); rule report FAIL on the trunk layers, not signed off |
 
-Release 1.1 adds to 1.0 the SRAM hold margin in the hold repairs (the
-specification's "SRAM hold margin"), the Liberty check on every port, and the
-make targets that rebuild the SRAM path and trunk records.
+Release 1.2 adds to 1.1 the clock trunk keep-out in the routing stage and
+the trunk wire edit after it, which together close the rule report
+(`runs/trunk-keepout.rst`). Release 1.1 added to 1.0 the SRAM hold margin in
+the hold repairs (the specification's "SRAM hold margin"), the Liberty check
+on every port, and the make targets that rebuild the SRAM path and trunk
+records.
 
 `make handoff` writes the views into `build/handoff/` from the final database,
 and `make signoff` ends with it:
@@ -76,11 +84,11 @@ and `make signoff` ends with it:
 | Rule report | the output of `scripts/rule_report.py` on the final database |
 
 `scripts/handoff_lef.py` checks the abstract's pins, edges and reserved tracks
-(PASS, 8 items on release 1.1), and `scripts/handoff_liberty.py` holds every
+(PASS, 8 items on release 1.2), and `scripts/handoff_liberty.py` holds every
 arc of every port in each view to the layout's own timing within 2 ps (PASS,
 22 items, 1,061 to 1,063 arcs a view, worst difference 0.0003 ps). Both fail on
 planted faults in `make check-faults`. `doc/integration.rst` is written for
-the engineer who places the block, with the figures of release 1.1.
+the engineer who places the block, with the figures of release 1.2.
 
 ## RTL freeze
 
@@ -101,38 +109,40 @@ coverage and mutants (both in CI), the floorplan, outline and scan targets,
 timing in both modes at every corner, port skew, slew, capacitance and
 fanout, the power grid's drop, DRC, LVS, routing, equivalence, the rtl check,
 gate-level simulation, structure, crossings, the constraints of both modes,
-the hand-off views and their checks. The slew that the ECO used to repair
-after routing is now prevented at placement by a fan-out limit
-(`runs/fanout-slew.rst`), and the planned size is corrected to the measured
-one (`runs/cell-census.rst`, which also lists about 120 cells that serve no
-function and were left in, since removing them needs an RTL change after the
-freeze).
+the hand-off views and their checks, and the rule report: the clock trunk
+keep-out route in the routing stage and the trunk wire edit after it keep
+all 148 trunk nets on M5-M6 apart from pin access (`runs/trunk-keepout.rst`,
+after the guide move, the held-wire route, the blockage ECO and the
+trunk-first route of `runs/trunk-diagnosis.rst` and `runs/trunk-block.rst`
+had missed it). The slew that the ECO used to repair after routing is now
+prevented at placement by a fan-out limit (`runs/fanout-slew.rst`), and the
+planned size is corrected to the measured one (`runs/cell-census.rst`, which
+also lists about 120 cells that serve no function and were left in, since
+removing them needs an RTL change after the freeze).
 
 Open, listed in `signoff/pending`:
-- The trunk rule fails on 17 clock trunk nets of release 1.1 (52 shapes,
-  16.2 um on M4). Four attempts have missed it: the guide move, the
-  held-wire route (16 shapes on 4 nets, but spacing markers against the held
-  wires, `runs/trunk-diagnosis.rst`), a blockage ECO on the routed database,
-  in which the router stopped on pins without an access point on untouched
-  nets (`runs/trunk-block.rst`, with the trunk-first order), and keep-out
-  sites blocked in a full detailed route of the same placement
-  (`runs/trunk-keepout.rst`, `make trunk-keepout`). The keep-out route's
-  fifth pass is the best figure: 7 shapes on 2 nets with 0 routing
-  violations, on a layout that passed the sign-off command's routing, DRC,
-  LVS and timing checks (the full sign-off run, SIGNOFF PASS, was made on the
-  fourth pass, with 13 shapes on 3 nets). It is not in the release flow,
-  because its rule report is not clean. What limits it: the detailed router
-  takes the trunk's layer range as guide cost only; a site drawn on a
-  one-track jog of an M5 run moves the jog to the site's edge (the jogs of
-  one net first appeared at the edges of another net's site); and an M2 link
-  between two loads in one row runs through the access windows that an M2
-  site must leave round every pin.
+- Release 1.2's layout was built in two steps (a clean `make signoff` of
+  6936015 through the routing stage, then the trunk wire edit and `make eco`
+  on a copy of that build folder), not by one `make signoff` of the release
+  commit run once to its end. Until such a run repeats the clean rule report
+  with SIGNOFF PASS, the block is not declared signed off. The one clean run
+  of step 1 took 3 h 37 min, 104 min of it the keep-out route.
 
 Also open, without a pending row:
+- The trunk wire edit (`flow/trunk_edits.txt`) is written for this route:
+  another placement or thread count stops the flow at the edit's first check,
+  and an ECO that repairs a cell routes every net again without the edit.
 - The bench's runs took 30.7 s of simulation inside the full run on release
-  1.1, and 33 to 43 s under load in the bench's own measurements, against the
-  40 s that the sign-off command's notes ask for; the design's evaluation per
-  cycle sets it.
+  1.1, 51 s in release 1.2's run on a loaded machine, and 33 to 43 s under
+  load in the bench's own measurements, against the 40 s that the sign-off
+  command's notes ask for; the design's evaluation per cycle sets it.
+- The sign-off command's rtl check gave two verdicts on one final netlist:
+  it failed in step 1's run of release 1.2 (193 registers and 56 SRAM inputs
+  left unpaired behind `u_ref_store.store_read_pending`, one difference
+  reported there) and passed in the `--record` run on a byte-identical
+  netlist, as it passed on release 1.1 (`runs/release-1.2.rst`). Gate-level
+  simulation and the equivalence check passed in both runs. A single passing
+  rtl check is therefore weaker evidence than its verdict says.
 - DRC covers the windows that the command draws (76 of the die's 378), not
   the whole die.
 - The SRAM view is typical-only, so SRAM path slack at SS and FF, the drop
@@ -162,7 +172,7 @@ placed design against the floorplan and scan targets.
 |---|---|
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | lock, design and bench on the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow`; the detailed route blocks the clock trunk keep-out sites of `flow/trunk_keepout.txt` (8 threads repeat it exactly) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow`; the detailed route blocks the clock trunk keep-out sites of `flow/trunk_keepout.txt` (8 threads repeat it exactly), and the trunk wire edit of `flow/trunk_edits.txt` follows it, checked by the router's design rule checker |
 | `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
 | `make trunk-route`, `make trunk-block` | the held-wire trunk route and the trunk blockage ECO beside the ECO, for their records only |
 | `make sram-timing`, `make trunk-sites`, `make trunk-images` | the SRAM path and trunk shape records on the built layout, into `build/records/` |
