@@ -402,9 +402,8 @@ Summary
      - 103, and 1 for the edit
 
 Passes 3 to 5 ran beside other runs on the machine, so their times are
-longer than the flow's 42 minutes alone. Pass 7 ran alone, on the machine of
-the later session, where the route's first two iterations took about 22
-minutes each.
+longer than the flow's 42 minutes alone. Pass 7 ran alone, on a later
+machine, where the route's first two iterations took about 22 minutes each.
 
 How the sites file was made, and what was not run
 -------------------------------------------------
