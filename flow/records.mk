@@ -10,7 +10,7 @@ RECORDS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 RECORDS_PYTHON ?= python3
 RECORDS_JOBS ?= 3
 
-.PHONY: sram-timing trunk-sites trunk-images records-input records-force
+.PHONY: sram-timing trunk-sites trunk-images clock-arrivals records-input records-force
 
 # The records read the built layout as it stands and never name a flow result as a prerequisite, so
 # that make never rebuilds the flow to make a record. Every session runs again each time.
@@ -86,3 +86,7 @@ trunk-images: records-input
 		test $$(grep -c "^trunk_sites_images:" $(TRUNK_OUT)/trunk_sites_images.log) -eq $$(grep -vc "^#" $(TRUNK_OUT)/pictures.txt) \
 		|| { echo "trunk-images: a picture is missing"; exit 1; }; \
 		echo "trunk-images: drawn in $$((SECONDS - start)) s"
+
+# Mean arrival and spread of each clock at its registers, from the sign-off run's timing tables
+clock-arrivals:
+	@cd $(RECORDS_ROOT) && $(RECORDS_PYTHON) scripts/clock_arrivals.py $(RECORDS_SIGNOFF)

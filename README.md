@@ -175,7 +175,7 @@ placed design against the floorplan and scan targets.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one stage at a time, databases in `build/flow`; the detailed route blocks the clock trunk keep-out sites of `flow/trunk_keepout.txt` (8 threads repeat it exactly), and the trunk wire edit of `flow/trunk_edits.txt` follows it, checked by the router's design rule checker |
 | `make eco` (or `make`) | the ECO on the routed layout, one corner a session, into the `eco` variant: slew misses read from extraction, setup and hold repair, every net routed again from its guide; a clean corner passes its input on unchanged; then the port skew step and the final stage |
 | `make trunk-route`, `make trunk-block` | the held-wire trunk route and the trunk blockage ECO beside the ECO, for their records only |
-| `make sram-timing`, `make trunk-sites`, `make trunk-images` | the SRAM path and trunk shape records on the built layout, into `build/records/` |
+| `make sram-timing`, `make trunk-sites`, `make trunk-images`, `make clock-arrivals` | the SRAM path and trunk shape records on the built layout, into `build/records/`, and each clock's mean arrival and spread at its registers from the sign-off run's timing tables |
 | `make handoff` | the hand-off views in `build/handoff/` and their checks |
 | `make check-own`, `make check-faults` | the project's own checks on the final layout, and each check failing on a planted fault |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off run, the project's own checks and the hand-off views |
