@@ -9,12 +9,13 @@ report stream and the register ring use the north edge. ``clk_bb`` and the test
 and reset pins of its domain sit on the south edge. The block contains eleven
 SRAM macros and runs its own power grid up to M9, where you connect it.
 
-Every figure here comes from the release layout of release 1.2, the ECO
+Every figure here comes from the release layout of release 1.3, the ECO
 layout of the flow with the clock trunk keep-out route and the trunk wire
-edit, and the hand-off views are written from it. The figures are read from
-its final database, from the sign-off run on it and the project's own checks
-on the same layout (run record "Release 1.2 sign-off"), and from the checks of
-the hand-off views. The
+edit, built by one ``make signoff`` of the release commit, and the hand-off
+views are written from it. The figures are read from its final database, from
+the sign-off run inside that ``make signoff`` and the project's own checks on
+the same layout (run record "Release 1.3: one make signoff of the release
+commit"), and from the checks of the hand-off views. The
 SRAM paths of the release layout were timed in func mode at SS and FF with
 sign-off's parasitics and libraries, by the method of the run record "SRAM
 paths on the typical view".
@@ -291,15 +292,13 @@ extracted parasitics.
    * - ``clk_ring`` mean arrival at the registers
      - 89.3 ps
      - 65.9 ps
-     - 52.6 ps
-     - sign-off
+     - 52.7 ps
+     - sign-off (``make clock-arrivals``)
    * - ``clk_ring`` spread over its 167 registers
      - 9.9 ps
-     - 8.7 ps
-     - 8.9 ps
-     - sign-off (register arrivals) of release 1.1, not measured again on
-       release 1.2, whose keep-out route changed the wiring of the
-       ``clk_ring`` trunk (its mean arrival stayed within 0.1 ps)
+     - 8.4 ps
+     - 8.5 ps
+     - sign-off (``make clock-arrivals``)
 
 The skew script takes each sink at the middle of its early and late arrival.
 With the SDC's derates the ``clk_bb`` sinks span 100.6, 77.9 and 65.4 ps (late
@@ -495,16 +494,19 @@ SRAM layouts when the top is streamed, and DRC and LVS did not see inside them.
 What is open
 ============
 
-The block passed the sign-off command on the release layout. These points
-stay open:
+The release layout passed the sign-off command from the project folder, but
+the sign-off run inside the ``make signoff`` that built it failed the rtl
+check, so the block is not declared signed off. These points stay open:
 
-* The rule report passes on the release layout: all 148 clock trunk nets keep
-  to M5 and M6 apart from pin access, every padded cell is legal and no shape
-  lies on a reserved M7 track (``scripts/rule_report.py``). The release
-  layout was built in two steps, a clean ``make signoff`` through the routing
-  stage and then the trunk wire edit and the later stages on a copy of that
-  build folder; one clean ``make signoff`` of the release commit, run once to
-  its end, has not yet repeated it.
+* The rtl check of the sign-off command gave two verdicts on one RTL and one
+  final netlist: it failed inside ``make signoff`` (194 registers and 56 SRAM
+  inputs, after reading the RTL a second time, optimised, which merges
+  ``en_rd_req`` and ``ref_read_enable`` with
+  ``u_ref_store.store_read_pending``) and passed in every other run on the
+  same build. Gate-level simulation and the equivalence check passed in all
+  of them. The rule report passes on the release layout: all 148 clock trunk
+  nets keep to M5 and M6 apart from pin access, every padded cell is legal
+  and no shape lies on a reserved M7 track (``scripts/rule_report.py``).
 * The block has 70,881 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS
