@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/murter_rrm.toml
 JOBS ?= 8
 PLACED_DB := build/flow/results/asap7/murter_rrm/base/3_place.odb
 
-.PHONY: all cases cases-check model-test bench mutants ci early signoff
+.PHONY: all cases cases-check model-test bench mutants rtl-check ci early signoff
 
 all: eco
 
@@ -30,6 +30,10 @@ bench:
 # Mutants and coverage on the RTL
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(JOBS) --out build/signoff/mutants
+
+# The rtl check alone on the built layout, which stands in where a full run's rtl verdict is in doubt
+rtl-check:
+	signoff run $(SIGNOFF_CONFIG) --only rtl -j $(JOBS) --out build/signoff/rtl
 
 # Constraints and taps on the placed database
 early: $(PLACED_DB)

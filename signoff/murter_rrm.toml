@@ -1,6 +1,9 @@
 include = "signoff/murter_rrm.limits.toml"
 design = "design.json"
-patience = 4
+# Every time-out of the command is multiplied by 8. Inside full runs the rtl check's first proof phase
+# took 14 to 45 minutes, and in both runs where it passed 40 minutes the check fell back to a second,
+# optimised reading of the RTL and failed; alone it took 2.3 minutes (run record "Release 1.3").
+patience = 8
 
 [files]
 synth = "build/flow/results/asap7/murter_rrm/base/1_2_yosys.v"
