@@ -255,4 +255,8 @@ Not checked
 planted faults are unchanged since release 1.2, whose run passed it. DRC
 covers the command's 76 windows only.
 
+The layout picture written by the flow's final stage of the ECO
+(``build/flow/reports/eco.png``) is byte-identical to release 1.2's, which
+``runs/route.png`` already holds.
+
 .. image:: route.png
