@@ -248,6 +248,27 @@ run inside ``make signoff``:
 Hold into the SRAMs keeps its margin at both corners: +68.0 ps against 23 ps
 at SS and +7.6 ps against 4 ps at FF.
 
+Patience 8
+----------
+
+After these runs the sign-off configuration's ``patience`` went from 4 to 8
+(4d048b0), which multiplies every time-out of the command, so that the rtl
+check's first phase has room inside a full run. With it, from a clean clone
+of 4d048b0 whose build folder was this build, ``signoff run -j 8`` ran beside
+a CI run (``.ci/run`` on another clean clone, which passed in 27 min with
+the same coverage and mutant figures) and ``make rtl-check JOBS=2`` (PASS,
+683 s), from 02:15 to 02:58 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS murter_rrm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its rtl check ended the first phase in 14 minutes and passed, and every
+figure equals the runs above. That shows that patience 8 changes no other
+verdict; it does not show that the rtl check passes inside ``make signoff``,
+because this run's first phase stayed short. One ``make signoff`` with
+patience 8 has not run.
+
 Not checked
 -----------
 

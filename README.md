@@ -136,8 +136,10 @@ Open, listed in `signoff/pending`:
   same command (`signoff run --only rtl -j 2`) passed on release 1.3's build
   in 712 s. The sign-off configuration now gives the
   command a patience of 8 instead of 4, so that the first phase has room
-  inside a full run; release 1.3 was built with 4, and a `make signoff` with
-  8 has not yet run. Until one `make signoff` of a commit ends in SIGNOFF
+  inside a full run; release 1.3 was built with 4. With 8, a full sign-off run
+  on release 1.3's build from a clean clone of 4d048b0 gave SIGNOFF PASS (28
+  passed, every figure the same), but a `make signoff` with 8 has not yet
+  run. Until one `make signoff` of a commit ends in SIGNOFF
   PASS, the block is not declared signed off.
 
 Also open, without a pending row:
