@@ -14,8 +14,8 @@ violation count went down the same sequence to 0, the trunk wire edit found
 its statements and left 0 markers of the router's checker round the edit,
 the ECO's figures at SS and FF equal release 1.2's to the tenth of a
 picosecond, the final and synthesized netlists are byte-identical to release
-1.2's (by their MD5 sums), and every figure of the sign-off run below equals
-release 1.2's ``--record`` run.
+1.2's (by their MD5 sums), and every slack, skew, area, wire, power and drop
+figure of the sign-off run below equals release 1.2's ``--record`` run.
 
 .. list-table::
    :header-rows: 1
