@@ -272,9 +272,15 @@ patience 8 has not run.
 Not checked
 -----------
 
-``make check-faults`` was not run on this build; the checks and their
-planted faults are unchanged since release 1.2, whose run passed it. DRC
-covers the command's 76 windows only.
+``make check-faults`` ran on this build afterwards, from the project folder
+with three threads, in 10 min 45 s. It passed: every own check failed on its
+planted fault, for example::
+
+    check-faults: utilization fails: utilization: FAIL        utilization 52 +/- 1 %: 55.09 % (cells and taps 10587.7 um2, macros 7383.6 um2, over a core of 32619.7 um2; fill 0.0 um2 not counted)
+    check-faults: scan fails: scan_shift: FAIL: 1 scan flop on no chain, trace chains 1 2 4, shift chains 1 2 4
+    check-faults: PASS, every check fails on its planted fault
+
+DRC covers the command's 76 windows only.
 
 The layout picture written by the flow's final stage of the ECO
 (``build/flow/reports/eco.png``) is byte-identical to release 1.2's, which
