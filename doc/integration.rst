@@ -511,3 +511,8 @@ check, so the block is not declared signed off. These points stay open:
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS
   traces metal to the cells' pins, because the kit has no LVS deck.
+* Hold at FF keeps +3.7 ps beyond the 8 ps hold uncertainty, timed on the
+  block alone with the port budgets in place of the top's paths. Time hold at
+  FF again in the top, flat, with the block's final netlist and SPEF, because
+  the top's own clock tree and parasitics can move that figure by a few
+  picoseconds.
