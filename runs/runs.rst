@@ -231,6 +231,17 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.18 %
      - 70,881 (taps aside)
+   * - ``release-1.4.rst`` release 1.4, one clean make signoff of 1fa8f5f, patience 8
+     - 12
+     - GDS after ECO, one clean make signoff, full sign-off; ``--record`` and ``--release`` from the project folder
+     - +10.9 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 (76 of 378 windows); rule report clean; SIGNOFF PASS in all three runs
+     - 255.42 x 127.71
+     - 52.18 %
+     - 70,881 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold
