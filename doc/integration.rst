@@ -9,13 +9,14 @@ report stream and the register ring use the north edge. ``clk_bb`` and the test
 and reset pins of its domain sit on the south edge. The block contains eleven
 SRAM macros and runs its own power grid up to M9, where you connect it.
 
-Every figure here comes from the release layout of release 1.3, the ECO
+Every figure here comes from the release layout of release 1.4, the ECO
 layout of the flow with the clock trunk keep-out route and the trunk wire
 edit, built by one ``make signoff`` of the release commit, and the hand-off
 views are written from it. The figures are read from its final database, from
 the sign-off run inside that ``make signoff`` and the project's own checks on
-the same layout (run record "Release 1.3: one make signoff of the release
-commit"), and from the checks of the hand-off views. The
+the same layout (run record "Release 1.4: one make signoff with patience 8"),
+and from the checks of the hand-off views. Release 1.4's layout is release
+1.3's, rebuilt exactly, so the figures are unchanged. The
 SRAM paths of the release layout were timed in func mode at SS and FF with
 sign-off's parasitics and libraries, by the method of the run record "SRAM
 paths on the typical view".
@@ -494,19 +495,12 @@ SRAM layouts when the top is streamed, and DRC and LVS did not see inside them.
 What is open
 ============
 
-The release layout passed the sign-off command from the project folder, but
-the sign-off run inside the ``make signoff`` that built it failed the rtl
-check, so the block is not declared signed off. These points stay open:
+The release layout passed the sign-off command inside the ``make signoff``
+that built it and again from the project folder with its release bars, and
+the rule report is clean: all 148 clock trunk nets keep to M5 and M6 apart
+from pin access, every padded cell is legal and no shape lies on a reserved
+M7 track (``scripts/rule_report.py``). These points stay open:
 
-* The rtl check of the sign-off command gave two verdicts on one RTL and one
-  final netlist: it failed inside ``make signoff`` (194 registers and 56 SRAM
-  inputs, after reading the RTL a second time, optimised, which merges
-  ``en_rd_req`` and ``ref_read_enable`` with
-  ``u_ref_store.store_read_pending``) and passed in every other run on the
-  same build. Gate-level simulation and the equivalence check passed in all
-  of them. The rule report passes on the release layout: all 148 clock trunk
-  nets keep to M5 and M6 apart from pin access, every padded cell is legal
-  and no shape lies on a reserved M7 track (``scripts/rule_report.py``).
 * The block has 70,881 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS

@@ -17,55 +17,55 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-The figures below come from release 1.3 (`runs/release-1.3.rst`): one
-`make signoff JOBS=8 FLOW_CORES=8` from a clean clone of 19f45ea into an empty
-build folder, run once to its end in 3 h 12 min, with nothing continued or
-copied. It rebuilt release 1.2's layout exactly, through the clock trunk
-keep-out route and the trunk wire edit; every own check passed and the rule
-report is clean. The sign-off run inside that `make signoff` failed the rtl
-check alone (27 passed), while on the same build `signoff run --only rtl`
-passed, and `signoff run --record` and `signoff run --release` from the
+The figures below come from release 1.4 (`runs/release-1.4.rst`): one
+`make signoff JOBS=8 FLOW_CORES=8` from a clean clone of 1fa8f5f into an
+empty build folder, run once to its end in 3 h 24 min, with nothing continued
+or copied. Its sign-off run gave SIGNOFF PASS (28 passed), every own check
+passed with a clean rule report, and the hand-off views' checks passed. On the
+same build, `signoff run --record` and `signoff run --release` from the
 project folder gave SIGNOFF PASS (28 and 29 passed, the lock compared, the
-release bars met). Because the one `make signoff` of the release commit did
-not end in SIGNOFF PASS, the block is **not declared signed off** (see below).
-Figures that rest on the SRAMs' typical-only Liberty view are estimates
-(`runs/sram-typical.rst`).
+release bars met). The layout is release 1.3's, rebuilt exactly. The block is
+**signed off** at release 1.4. Figures that rest on the SRAMs' typical-only
+Liberty view are estimates (`runs/sram-typical.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +10.9 ps, TNS 0 (TT +134.8, FF +197.9) | sign-off, release 1.3 |
-| Hold, every mode and corner | slack >= 0 | +3.7 ps at FF, +11.3 at TT, +26.1 at SS | sign-off, release 1.3 |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,399.3 ps in shift at SS | sign-off, release 1.3 |
-| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +290.6 ps into an SRAM; hold into an SRAM +68.0 ps at SS, +7.6 ps at FF | `make sram-timing`, release 1.3 |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 38.7 ps of 45.2 | sign-off, release 1.3 |
-| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 66.0 / 52.3 / 44.9 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.3 |
-| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.3 |
-| Static IR drop | <= 2 % per rail | 1.075 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.3 |
-| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, release 1.3 |
-| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.3 |
-| Equivalence, gate-level simulation, rtl check | pass | equivalence and gate-level simulation PASS; rtl check FAIL inside `make signoff` (194 registers, after a second, optimised reading of the RTL), PASS alone and in the project folder's runs on the same build, with 3 of 28,290 compare points on 20,000 random cycles, not proved (see below) | sign-off, release 1.3 |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +10.9 ps, TNS 0 (TT +134.8, FF +197.9) | sign-off, release 1.4 |
+| Hold, every mode and corner | slack >= 0 | +3.7 ps at FF, +11.3 at TT, +26.1 at SS | sign-off, release 1.4 |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,399.3 ps in shift at SS | sign-off, release 1.4 |
+| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +290.6 ps into an SRAM; hold into an SRAM +68.0 ps at SS, +7.6 ps at FF | `make sram-timing`, release 1.4 |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 38.7 ps of 45.2 | sign-off, release 1.4 |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 66.0 / 52.3 / 44.9 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.4 |
+| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.4 |
+| Static IR drop | <= 2 % per rail | 1.075 % (7.5 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.4 |
+| Power | reported | 90.1 mW at TT on the workload run, 66.3 mW of it the SRAMs | sign-off, release 1.4 |
+| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.4 |
+| Equivalence, gate-level simulation, rtl check | pass | PASS, with 3 of 28,290 compare points of the rtl check on 20,000 random cycles, not proved | sign-off, release 1.4 |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Bench | every run passes | 12 of 12 runs pass | sign-off, release 1.3 |
-| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, release 1.3 |
-| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.3 |
-| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.3 |
-| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.3 |
-| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.3 |
-| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.3 |
-| Rule report | clean | PASS: 0 shapes outside M5-M6 on 148 trunk nets, padding and M7 reservation clean (the keep-out route alone left 1 shape on 1 net, the trunk wire edit mends it; `runs/trunk-keepout.rst`) | `scripts/rule_report.py`, release 1.3 |
-| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.3 |
+| Bench | every run passes | 12 of 12 runs pass | sign-off, release 1.4 |
+| Coverage | 90 % lines and branches | 98.5 % lines, 97.5 % branches | sign-off, release 1.4 |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.4 |
+| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.4 |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.4 |
+| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.18 % | sign-off and `scripts/utilization.py`, release 1.4 |
+| Vt mix | SLVT <= 28 % of cells | 0.49 % | `scripts/vt_mix.py`, release 1.4 |
+| Rule report | clean | PASS: 0 shapes outside M5-M6 on 148 trunk nets, padding and M7 reservation clean (the keep-out route alone left 1 shape on 1 net, the trunk wire edit mends it; `runs/trunk-keepout.rst`) | `scripts/rule_report.py`, release 1.4 |
+| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 70,881 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.4 |
 
 ## Releases
 
 | Release | Commit | Verdict |
 |---|---|---|
+| 1.4 | 1fa8f5f (built by one clean `make signoff`, 3 h 24 min) | SIGNOFF PASS inside that `make signoff` (28 passed); on the same build SIGNOFF PASS with `--record` (28 passed) and with `--release` (29 passed, the lock and the record compared, release bars met) from the project folder; every own check PASS with a clean rule report; signed off |
 | 1.3 | 19f45ea (built by one clean `make signoff`, 3 h 12 min) | SIGNOFF FAIL inside that `make signoff`, the rtl check alone (27 passed); on the same build SIGNOFF PASS with `--record` (28 passed) and with `--release` (29 passed, the lock and the record compared, release bars met) from the project folder; every own check PASS with a clean rule report; not declared signed off |
 | 1.2 | 72f744a (layout built in two steps: a clean `make signoff` of 6936015 through the route, then the trunk wire edit and `make eco` on a copy) | SIGNOFF PASS with `--record` from the project folder (28 passed, the lock compared); and with `--release` (29 passed, the record compared, release bars met); every own check PASS with a clean rule report; not yet built by one `make signoff` of the release commit, so not declared signed off |
 | 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS, and with `--release` from the project folder (29 passed, the lock compared, release bars met); rule report FAIL on the trunk layers, so not signed off |
 | 1.0 | 206b09b (layout D, built in three continued steps) | SIGNOFF PASS with `--release` (lock not compared); rule report FAIL on the trunk layers, not signed off |
 
-Release 1.3 has the layout of release 1.2, built by one `make signoff` of
-its commit instead of two steps. Release 1.2 adds to 1.1 the clock trunk keep-out in the routing stage and
+Release 1.4 has the layout of release 1.3, built again by one `make signoff`
+with the sign-off command's patience raised from 4 to 8. Release 1.3 has the
+layout of release 1.2, built by one `make signoff` of its commit instead of
+two steps. Release 1.2 adds to 1.1 the clock trunk keep-out in the routing stage and
 the trunk wire edit after it, which together close the rule report
 (`runs/trunk-keepout.rst`). Release 1.1 added to 1.0 the SRAM hold margin in
 the hold repairs (the specification's "SRAM hold margin"), the Liberty check
@@ -86,11 +86,11 @@ and `make signoff` ends with it:
 | Rule report | the output of `scripts/rule_report.py` on the final database |
 
 `scripts/handoff_lef.py` checks the abstract's pins, edges and reserved tracks
-(PASS, 8 items on release 1.3), and `scripts/handoff_liberty.py` holds every
+(PASS, 8 items on release 1.4), and `scripts/handoff_liberty.py` holds every
 arc of every port in each view to the layout's own timing within 2 ps (PASS,
 22 items, 1,061 to 1,063 arcs a view, worst difference 0.0003 ps). Both fail on
 planted faults in `make check-faults`. `doc/integration.rst` is written for
-the engineer who places the block, with the figures of release 1.3.
+the engineer who places the block, with the figures of release 1.4.
 
 ## RTL freeze
 
@@ -122,32 +122,24 @@ planned size is corrected to the measured one (`runs/cell-census.rst`, which
 also lists about 120 cells that serve no function and were left in, since
 removing them needs an RTL change after the freeze).
 
-Open, listed in `signoff/pending`:
-- The sign-off command's rtl check (a `tool:` row). On one RTL and one final
-  netlist it failed inside both clean `make signoff` runs (release 1.2's step
-  1 and release 1.3: 193 and 194 registers and 56 SRAM inputs reported as
-  different, with `en_rd_req`, `ref_read_enable` and
-  `u_ref_store.store_read_pending` without a partner), and passed in four
-  other runs (9,097 of 9,100 registers proved, 3 on random cycles). In both
-  failing runs its first proof phase ran 40 to 45 minutes and the check then
-  read the RTL a second time, optimised; in the passing runs that phase took
-  2 to 35 minutes and there was no second reading (`runs/release-1.3.rst`).
-  `make rtl-check`, the rtl check alone on the built layout, stands in: the
-  same command (`signoff run --only rtl -j 2`) passed on release 1.3's build
-  in 712 s. The sign-off configuration now gives the
-  command a patience of 8 instead of 4, so that the first phase has room
-  inside a full run; release 1.3 was built with 4. With 8, a full sign-off run
-  on release 1.3's build from a clean clone of 4d048b0 gave SIGNOFF PASS (28
-  passed, every figure the same), but a `make signoff` with 8 has not yet
-  run. Until one `make signoff` of a commit ends in SIGNOFF
-  PASS, the block is not declared signed off.
+Nothing is listed in `signoff/pending`.
 
-Also open, without a pending row:
+Open, or weak:
+- The rtl check of the sign-off command gave two verdicts on one RTL and one
+  final netlist at a patience of 4: it failed inside the clean `make signoff`
+  runs of releases 1.2 and 1.3 (193 and 194 registers and 56 SRAM inputs,
+  after its first proof phase ran 40 to 45 minutes and it read the RTL a
+  second time, optimised) and passed in every other run. At a patience of 8
+  it passed in all three runs of release 1.4, one of them with a first phase
+  of 48.8 minutes (`runs/release-1.4.rst`). The verdict still rests on the
+  command's time-outs, so keep a sign-off run's machine lightly loaded;
+  `make rtl-check` runs the check alone on a built layout.
 - The trunk wire edit (`flow/trunk_edits.txt`) is written for this route:
   another placement or thread count stops the flow at the edit's first check,
   and an ECO that repairs a cell routes every net again without the edit.
-- The bench's runs took 40.6 to 41.5 s of simulation in release 1.3's
-  sign-off runs, and 33 to 43 s under load in the bench's own measurements,
+- The bench's runs took 44.3 to 46.2 s of simulation in release 1.4's
+  sign-off runs (40.6 to 41.5 s in release 1.3's), and 33 to 43 s under load
+  in the bench's own measurements,
   against the 40 s that the sign-off command's notes ask for; the design's
   evaluation per cycle sets it.
 - DRC covers the windows that the command draws (76 of the die's 378), not
