@@ -109,8 +109,8 @@ change needs a reason from a report, a review or a failing test.
 Closed: the specification, the model and its cases, the RTL, the bench,
 coverage and mutants (both in CI), the floorplan, outline and scan targets,
 timing in both modes at every corner, port skew, slew, capacitance and
-fanout, the power grid's drop, DRC, LVS, routing, equivalence,
-gate-level simulation, structure, crossings, the constraints of both modes,
+fanout, the power grid's drop, DRC, LVS, routing, equivalence, the rtl
+check, gate-level simulation, structure, crossings, the constraints of both modes,
 the hand-off views and their checks, and the rule report: the clock trunk
 keep-out route in the routing stage and the trunk wire edit after it keep
 all 148 trunk nets on M5-M6 apart from pin access (`runs/trunk-keepout.rst`,
@@ -144,6 +144,8 @@ Open, or weak:
   evaluation per cycle sets it.
 - DRC covers the windows that the command draws (76 of the die's 378), not
   the whole die.
+- Hold at FF keeps +3.7 ps beyond the 8 ps uncertainty, timed on the block
+  alone; the integration notes ask for it to be timed again flat in the top.
 - The SRAM view is typical-only, so SRAM path slack at SS and FF, the drop
   and the power are estimates. Hold into the SRAMs keeps a margin derived from
   the kit's flop spread (23 ps at SS, 4 ps at FF), itself an estimate.
