@@ -229,6 +229,15 @@ at SS and +7.6 ps against 4 ps at FF. ``make clock-arrivals`` on the
 ``--release`` run gives the spreads of release 1.3 again (clk_bb 55.3, 44.9
 and 39.4 ps, clk_ring 9.9, 8.4 and 8.5 ps at SS, TT and FF).
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of d24df33 (the README
+and pending list of this release) passed in 25 min 39 s, from 08:17 to 08:42
+UTC, beside a second CI run on 9abe85e that also passed. Coverage, mutants,
+the early check on the placed database and the floorplan check passed in
+both.
+
 Not checked
 -----------
 
