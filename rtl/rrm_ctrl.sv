@@ -105,20 +105,21 @@ module rrm_ctrl (
   logic            measuring;
   logic [15:0]     position_cycles;
 
+  // Busy, OCC_COUNT, MEASURED and the STATUS event bits all change at the
+  // edge that ends this pulse, so a read finds the occasion running or ended.
+  assign occ_end = sequence_end & occasion_active;
+
   // Open the engine clock for an occasion, a reset or a memory access
   always_ff @(posedge clk_bb) begin
     if (!rst_n) begin
       occasion_active <= 1'b0;
-      occ_end <= 1'b0;
       occ_count <= 16'd0;
       eng_clock_enable <= 1'b1;
     end else begin
-      occ_end <= 1'b0;
       if (occ_start && !occasion_active) begin
         occasion_active <= 1'b1;
-      end else if (sequence_end && occasion_active) begin
+      end else if (occ_end) begin
         occasion_active <= 1'b0;
-        occ_end <= 1'b1;
         occ_count <= occ_count + 16'd1;
       end
       eng_clock_enable <= occ_start || occasion_active || mem_pending;
