@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets,ring_release",
-      "+test=registers,refload,collide,lone_word,dense_master",
+      "+test=registers,refload,collide,lone_word,dense_master,status_end",
       "+test=spread",
       "+test=repeat",
       "+test=beams",

@@ -2620,6 +2620,166 @@ module murter_rrm_tb;
     $display("  %0d of %0d releases forwarded exactly the slots sampled from r3 on", release_passes, RELEASE_PHASES * 4);
   endtask
 
+  // Test: status at the end of an occasion
+
+  // Acceptance offsets of the status word, in clk_bb edges from the first clk_bb edge after the clk_ring edge that
+  // samples the STATUS read. The replies change from ended to running between offsets 12 and 13, so the sweep leaves
+  // 12 edges on either side.
+  localparam int END_FIRST_OFFSET = 0;
+  localparam int END_LAST_OFFSET = 24;
+  localparam logic [31:0] END_RUNNING = 32'h0000_0001;
+  localparam logic [31:0] END_ENDED = 32'h0000_0002;
+
+  // Start an occasion of one burst set with every cell disabled, and hold its lone status word at the port.
+  task automatic end_occasion_waiting(string what);
+    int waited;
+    hold_last = 1'b1;
+    put_write(REG_STATUS, 32'h0000_007E);
+    put_expect(REG_STATUS, 32'h0);
+    put_write(REG_CTRL, 32'h1);
+    put_read(REG_STATUS, END_RUNNING, 32'h0000_007F);
+    script_run(what);
+
+    // Run the burst set
+    bb_wait(ARM_WAIT_CYCLES);
+    samples_fast(8);
+    sample_drive('0, 1'b1, 1);
+    sample_release();
+    samples_fast(16);
+    occasions_since_reset++;
+    report_expect(64'h8000_0000_0000_0000 | (64'(occasions_since_reset & 16'hFFFF) << 16));
+
+    // Wait for the status word
+    waited = 0;
+    while (!last_presented) begin
+      bb_wait(16);
+      waited++;
+      if (waited > 1000) begin
+        stop_bench($sformatf("%s: the status word never reached the port", what));
+      end
+    end
+  endtask
+
+  // Send a STATUS read and let the status word be accepted offset clk_bb edges after the read's first clk_bb edge.
+  task automatic end_trial(int offset, output bit answered, output logic [31:0] data);
+    real ring_rise_ns;
+    real lead_ns;
+    real sample_ns;
+    longint unsigned ring_edge;
+    longint accept_edge;
+    longint unsigned ticket;
+    longint unsigned packets;
+    int slot;
+    int tries;
+    string what;
+
+    what = $sformatf("status_end offset %0d", offset);
+    end_occasion_waiting(what);
+
+    // Pick a clk_ring edge at a fixed phase of clk_bb, so that the read reaches the registers in the same cycle in every
+    // trial. At a free phase the crossing can take one cycle more in one trial than in the next, and the sweep can then
+    // step over the cycle in which the occasion ends.
+    tries = 0;
+    do begin
+      @(posedge clk_ring);
+      ring_rise_ns = $realtime;
+      @(posedge clk_bb);
+      lead_ns = $realtime - ring_rise_ns;
+      tries++;
+      if (tries > 64) begin
+        stop_bench($sformatf("%s: no clk_ring edge at the chosen phase of clk_bb", what));
+      end
+    end while (lead_ns < 0.40 * bb_period_ns || lead_ns >= 0.52 * bb_period_ns);
+    #(0.05);
+    ring_edge = ring_cycle;
+
+    // Have the read sampled two clk_ring edges later
+    sample_ns = ring_rise_ns + 4.0 * RING_HALF_NS;
+    accept_edge = longint'(bb_cycle) + longint'($ceil((sample_ns - ring_rise_ns - lead_ns) / bb_period_ns))
+                  + longint'(offset);
+    ticket = ring_issue(1'b0, REG_STATUS, 32'h0);
+    slot = int'(ticket % TICKETS);
+    ring_hold_until(sample_ns - 1.0, ticket);
+
+    // Raise tready for exactly the planned edge
+    packets = report_packets;
+    bb_wait_until(64'(accept_edge - 2));
+    if (report_packets != packets) begin
+      error($sformatf("%s: the status word was accepted before clk_bb edge %0d", what, accept_edge));
+    end
+    @(posedge clk_bb);
+    hold_last = 1'b0;
+    bb_wait_until(64'(accept_edge));
+    if (report_packets != packets + 1) begin
+      error($sformatf("%s: the status word was not accepted at clk_bb edge %0d", what, accept_edge));
+    end
+
+    ring_wait_ticket(ticket);
+    if (ticket_tries[slot] != 1 || ticket_accept_edge[slot] != ring_edge + 3) begin
+      error($sformatf("%s: the read was taken at clk_ring edge %0d after %0d tries, planned at edge %0d", what,
+                      ticket_accept_edge[slot], ticket_tries[slot], ring_edge + 3));
+    end
+    answered = ticket_ok(ticket, RING_OK, {what, ", read STATUS"});
+    data = ticket_rdata[slot];
+
+    // Check the ended state
+    put_expect(REG_STATUS, END_ENDED);
+    put_expect(REG_OCC_COUNT, 32'(occasions_since_reset & 16'hFFFF));
+    put_expect(REG_MEASURED, 32'h0);
+    script_run(what);
+  endtask
+
+  task automatic test_status_end();
+    logic [31:0] data;
+    bit answered;
+    int running;
+    int ended;
+    int last_ended;
+    int first_running;
+
+    $display("status_end: STATUS read while the lone status word is accepted at offsets %0d to %0d", END_FIRST_OFFSET,
+             END_LAST_OFFSET);
+    foreign_percent = 0;
+    tready_mode = 0;
+    for (int c = 0; c < 8; c++) begin
+      put_write(REG_CELL_CFG + 16'(c), 32'h0);
+    end
+    put_write(REG_OCC_CONFIG, 32'h0000_0300);
+    script_run("status_end setup");
+
+    running = 0;
+    ended = 0;
+    last_ended = END_FIRST_OFFSET - 1;
+    first_running = END_LAST_OFFSET + 1;
+    for (int offset = END_FIRST_OFFSET; offset <= END_LAST_OFFSET; offset++) begin
+      end_trial(offset, answered, data);
+      if (!answered) begin
+        $display("  offset %0d: STATUS read not answered OK", offset);
+        continue;
+      end
+      if (data === END_RUNNING) begin
+        running++;
+        if (offset < first_running) begin
+          first_running = offset;
+        end
+      end else if (data === END_ENDED) begin
+        ended++;
+        last_ended = offset;
+      end else begin
+        error($sformatf("offset %0d: STATUS = %h, neither running (%h) nor ended (%h)", offset, data, END_RUNNING,
+                        END_ENDED));
+      end
+      $display("  offset %0d: STATUS %h", offset, data);
+    end
+    hold_last = 1'b0;
+
+    $display("  %0d offsets found the occasion running and %0d ended, the last ended at %0d and the first running at %0d",
+             running, ended, last_ended, first_running);
+    if (running == 0 || ended == 0) begin
+      error($sformatf("the sweep did not straddle the end of the occasion: %0d replies running, %0d ended", running, ended));
+    end
+  endtask
+
   // Test: back-pressure
 
   bit watch_active = 1'b0;
@@ -2705,6 +2865,12 @@ module murter_rrm_tb;
         fresh_start();
         check_id();
         test_ring_release();
+      end
+      "status_end": begin
+        watchdog_allow(1.0e6);
+        fresh_start();
+        check_id();
+        test_status_end();
       end
       "backpressure": begin
         tready_mode = 2;
