@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second reading of the plan added cases V1 to V5.
-Cases F1 to F5 were found later in the built design and its rule report. Each
+Cases F1 to F6 were found later in the built design and its rule report. Each
 row gives the failing case, its severity, the fix in the design as built, and
 the run that covers it. Bench runs are named by their plusarg, with the case
 file from ``tests/cases/`` that they replay. Gate-level runs and sign-off timing
@@ -181,7 +181,7 @@ mends in a new layout").
      - High
      - A response starts only where a header may start. After a lone word the
        node leaves one empty slot and uses the two empty slots after it.
-     - ``+test=registers,refload,collide,lone_word,dense_master`` (64 lone words
+     - ``+test=registers,refload,collide,lone_word,dense_master,status_end`` (64 lone words
        at several gaps after a waiting response), and the slot check of every
        bench run
    * - F2
@@ -215,7 +215,7 @@ mends in a new layout").
      - A ready response goes into the slots of a request for the node, and the
        node takes that request. The master's duty and the bound on the answer
        are given in the interface document, section "Node rules".
-     - ``+test=registers,refload,collide,lone_word,dense_master`` (every slot
+     - ``+test=registers,refload,collide,lone_word,dense_master,status_end`` (every slot
        filled with retries, and the densest master that the node rules allow,
        each response held to the 80-cycle bound)
    * - F5
@@ -228,3 +228,16 @@ mends in a new layout").
        cuts and their landing shapes. It fails on every other trunk shape below
        M5 or above M6.
      - ``scripts/rule_report.py`` on the final database in ``make signoff``
+   * - F6
+     - A STATUS read executes in the clk_bb cycle right after the edge at
+       which busy falls. It is answered OK with busy 0 and done 0, because
+       done, timeout, overrun, not_fit and ``MEASURED`` were set one edge
+       after busy fell. A host that takes busy low as the end reads done 0
+       and timeout 0 from the same word, so it misses a time-out.
+     - Medium
+     - Busy, ``OCC_COUNT``, ``MEASURED`` and the event bits change at one
+       edge when an occasion ends, so every read finds the occasion running
+       or ended.
+     - ``+test=registers,refload,collide,lone_word,dense_master,status_end``
+       (the status word accepted at each of 25 clk_bb edges around a STATUS
+       read)

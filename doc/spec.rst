@@ -1454,7 +1454,7 @@ the minimum length.
        overlap from a random state, each followed by a time-out occasion.
        ``rst_ring_n`` released at 16 phases of ``clk_ring`` with a word at
        every edge, and with framed packets cut by the release.
-   * - ``+test=registers,refload,collide,lone_word,dense_master``
+   * - ``+test=registers,refload,collide,lone_word,dense_master,status_end``
      - Reset values, writable bits, read-only and unmapped addresses, ``ADDR``
        wrap and the holding registers. Both reference stores loaded as 704
        back-to-back data writes, with retries at a busy node, and read back.
@@ -1464,7 +1464,9 @@ the minimum length.
        + 1,024. A waiting response meets 64 lone words at several gaps. Four
        reads outstanding with every slot filled by retries, and the densest
        master that the node rules allow, with each response held to the bound
-       of 80 clk_ring cycles (``FIGURE ring_response_cycles``).
+       of 80 clk_ring cycles (``FIGURE ring_response_cycles``). A STATUS read
+       while the occasion's status word is accepted at 25 successive clk_bb
+       edges around it, each reply showing the occasion running or ended.
    * - ``+test=spread``
      - ``spread.mem``: 8 cells spread to the fit limit of 1,006 samples, then
        the last one moved one sample beyond it and reported as not measured
