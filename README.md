@@ -44,7 +44,7 @@ that rest on the SRAMs' typical-only Liberty view are estimates
 | DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.5 |
 | Equivalence, gate-level simulation, rtl check | pass | PASS, with 3 of 28,293 compare points of the rtl check on 20,000 random cycles, not proved | sign-off, release 1.5 |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
-| Ring response under the densest master | within 80 clk_ring cycles of the take (interface, "Node rules") | 69 cycles | bench `+test=registers,refload,collide,lone_word,dense_master` |
+| Ring response under the densest master | within 80 clk_ring cycles of the take (interface, "Node rules") | 69 cycles | bench `+test=registers,refload,collide,lone_word,dense_master,status_end` |
 | Bench | every run passes | 12 of 12 runs pass, 32.2 s of simulation in all (the command's note asks for 40 s at most) | sign-off, release 1.5 |
 | Coverage | 90 % lines and branches | 98.6 % lines, 97.7 % branches | sign-off, release 1.5 |
 | Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.5 |
