@@ -9,9 +9,10 @@ row gives the failing case, its severity, the fix in the design as built, and
 the run that covers it. Bench runs are named by their plusarg, with the case
 file from ``tests/cases/`` that they replay. Gate-level runs and sign-off timing
 belong to ``make signoff``, which has been run from a clean clone for releases
-1.1 to 1.5. Release 1.5's run gave SIGNOFF PASS, and every project check
-passed but the rule report (run record "Release 1.5: the ring and prediction
-mends in a new layout").
+1.1 to 1.6. In release 1.6's run every check of the sign-off command passed
+but the record of figures, which was then written again, and every project
+check passed but the rule report (run record "Release 1.6: the occasion end
+mended in a new layout").
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,7 @@ mends in a new layout").
      - Medium
      - About 700 ps flop to flop and 680 ps into an SRAM, less any skew used.
      - Trial placement run 4 (+70.3 ps at SS against the -45 ps goal), then
-       sign-off timing (+9.4 ps at SS in release 1.5)
+       sign-off timing (+21.8 ps at SS in release 1.6)
    * - R11
      - A fixed 540-cycle slot per pass cannot hold the last drain, so a position
        takes about 17,295 cycles at 16 lanes and 25,925 at 12.

@@ -9,12 +9,12 @@ report stream and the register ring use the north edge. ``clk_bb`` and the test
 and reset pins of its domain sit on the south edge. The block contains eleven
 SRAM macros and runs its own power grid up to M9, where you connect it.
 
-Every figure here comes from the release layout of release 1.5, the ECO
+Every figure here comes from the release layout of release 1.6, the ECO
 layout of the flow routed with 12 threads, built by one ``make signoff`` of
 the release commit, and the hand-off views are written from it. The figures
 are read from its final database, from the sign-off run inside that ``make
 signoff`` and the project's own checks on the same layout (run record
-"Release 1.5: the ring and prediction mends in a new layout"), and from the
+"Release 1.6: the occasion end mended in a new layout"), and from the
 checks of the hand-off views. The SRAM paths of the release layout were timed
 in func mode at SS and FF with sign-off's parasitics and libraries, by the
 method of the run record "SRAM paths on the typical view".
@@ -52,9 +52,9 @@ Outline and orientation
    * - Core
      - 255.42 x 127.71 um, from (4.32, 2.16) to (259.74, 129.87) um
    * - Utilization of the core
-     - 52.79 % (cells and taps 9,836.3 um\ :sup:`2`, SRAMs 7,383.6 um\ :sup:`2`)
+     - 52.74 % (cells and taps 9,820.9 um\ :sup:`2`, SRAMs 7,383.6 um\ :sup:`2`)
    * - Standard cells
-     - 72,517 (taps, fill and decap aside)
+     - 72,332 (taps, fill and decap aside)
 
 Coordinates in this guide are in um from the die's south-west corner, with the
 block in R0. Place it in R0, so that the west edge faces the sample source and
@@ -94,7 +94,7 @@ pin centres, y on the west and east edges and x on the north and south edges.
      - ``s_axis_tdata[47:0]``
      - 48
      - M4
-     - y 46.188 to 53.772
+     - y 46.188 to 53.868
    * - West
      - ``s_axis_tuser``, ``s_axis_tvalid``
      - 2
@@ -104,42 +104,42 @@ pin centres, y on the west and east edges and x on the north and south edges.
      - ``pt_in_data[255:0]``, ``pt_in_valid``
      - 257
      - M4
-     - y 67.212 to 119.148 (``pt_in_valid`` at 89.004)
+     - y 67.212 to 119.532 (``pt_in_valid`` at 77.484)
    * - East
      - ``pt_out_data[255:0]``, ``pt_out_valid``
      - 257
      - M4
-     - y 4.620 to 85.836 (``pt_out_valid`` at 65.964)
+     - y 3.372 to 85.836 (``pt_out_valid`` at 78.828)
    * - North
      - ``m_rpt_tdata[63:0]``
      - 64
      - M5
-     - x 4.908 to 150.924
+     - x 4.812 to 151.500
    * - North
-     - ``m_rpt_tlast``, ``m_rpt_tvalid``, ``m_rpt_tready``
+     - ``m_rpt_tready``, ``m_rpt_tvalid``, ``m_rpt_tlast``
      - 3
      - M5
-     - x 128.268, 128.364, 128.556
+     - x 134.892, 135.084, 135.180
    * - North
      - ``clk_ring``
      - 1
      - M5
-     - x 145.932
+     - x 145.644
    * - North
      - ``ring_in_data[31:0]``, ``ring_in_valid``
      - 33
      - M5
-     - x 146.412 to 153.996 (``ring_in_valid`` at 152.556)
+     - x 145.740 to 154.092 (``ring_in_valid`` at 149.004)
    * - North
      - ``ring_out_data[31:0]``, ``ring_out_valid``
      - 33
      - M5
-     - x 146.028 to 154.092 (``ring_out_valid`` at 153.228)
+     - x 146.220 to 153.804 (``ring_out_valid`` at 147.948)
    * - North
      - ``rst_ring_n``
      - 1
      - M5
-     - x 151.980
+     - x 145.836
    * - South
      - ``clk_bb``
      - 1
@@ -166,7 +166,7 @@ pin centres, y on the west and east edges and x on the north and south edges.
      - M5
      - x 135.468, 135.564
 
-The report and ring pins interleave between x 145.9 and 150.9, so take
+The report and ring pins interleave between x 145.6 and 151.5, so take
 each pin's exact place from the LEF.
 
 Power
@@ -197,16 +197,16 @@ apart), 150 minimum-width M7 lines on each net, and M6 and M5 straps down to
 the rails. The straps stop at the core edge, so your M9 must reach 2.15 um
 into the outline to meet them.
 
-The sign-off run measured a static drop of 0.90 % on VDD (6.32 mV) and 1.14 %
-on VSS (8.01 mV) at 0.7 V, against the specification's limit of 2 % per rail,
-with 93.3 mW of power at TT on the workload run. It fed each net at all of its
+The sign-off run measured a static drop of 0.89 % on VDD (6.22 mV) and 1.14 %
+on VSS (7.99 mV) at 0.7 V, against the specification's limit of 2 % per rail,
+with 93.4 mW of power at TT on the workload run. It fed each net at all of its
 M9 pins at once, so the drop in the top's own grid up to those pins comes on
 top of these figures and must fit the share of the limit that the top keeps.
 
 Each SRAM counts 6.19 mW in that power and drop: 2.69 mW that the typical
 Liberty view gives at the workload's activity, and the 3.5 mW per SRAM that
 the specification's limits add with all macros active. The eleven SRAMs take
-68.1 mW of the 93.3 mW.
+68.1 mW of the 93.4 mW.
 
 Routing over the block
 ======================
@@ -232,7 +232,7 @@ top may route across the block on the reserved M7 tracks and nowhere else.
        rest
 
 The flow blocks the reserved tracks before routing. On the release layout the
-rule report found 11,100 supply shapes and 141 signal shapes on M7, and none of
+rule report found 11,100 supply shapes and 157 signal shapes on M7, and none of
 them on a reserved track. A minimum-width M7 wire fits on each reserved track.
 Route no signal over the block on M8 or M9.
 
@@ -253,7 +253,7 @@ Clocks
        crossing) and, through the one clock gate, ``clk_eng`` with all
        eleven SRAMs
    * - ``clk_ring``
-     - north, x 145.932
+     - north, x 145.644
      - 10 ns, asynchronous to ``clk_bb``, in phase with it in shift
      - The ring node and the clk_ring half of the crossing
 
@@ -269,44 +269,44 @@ extracted parasitics.
      - FF
      - Run
    * - ``clk_bb`` mean arrival at the registers
-     - 335.2 ps
-     - 247.1 ps
-     - 197.3 ps
+     - 333.0 ps
+     - 245.6 ps
+     - 196.0 ps
      - sign-off
    * - ``clk_bb`` arrival at flop clock pins
-     - 313.0 to 365.8 ps
-     - 230.7 to 270.2 ps
-     - 183.6 to 216.5 ps
+     - 312.2 to 370.5 ps
+     - 229.8 to 274.5 ps
+     - 182.8 to 220.4 ps
      - ``scripts/clock_skew.py``
    * - ``clk_bb`` arrival at SRAM clock pins
-     - 329.8 to 363.1 ps
-     - 244.4 to 270.6 ps
-     - 195.5 to 218.3 ps
+     - 327.0 to 360.2 ps
+     - 241.5 to 268.6 ps
+     - 193.1 to 216.6 ps
      - ``scripts/clock_skew.py``
-   * - ``clk_bb`` skew, 8,892 sinks with the SRAMs (limit 80 ps)
-     - 52.8 ps
-     - 39.9 ps
-     - 34.7 ps
+   * - ``clk_bb`` skew, 8,891 sinks with the SRAMs (limit 80 ps)
+     - 58.2 ps
+     - 44.8 ps
+     - 37.6 ps
      - ``scripts/clock_skew.py``
    * - ``clk_ring`` mean arrival at the registers
-     - 90.0 ps
-     - 66.3 ps
-     - 52.8 ps
+     - 92.7 ps
+     - 68.4 ps
+     - 54.8 ps
      - sign-off (``make clock-arrivals``)
    * - ``clk_ring`` spread over its 168 registers
-     - 10.0 ps
-     - 9.3 ps
-     - 9.3 ps
+     - 13.2 ps
+     - 12.7 ps
+     - 12.8 ps
      - sign-off (``make clock-arrivals``)
 
 The skew script takes each sink at the middle of its early and late arrival.
-With the SDC's derates the ``clk_bb`` sinks span 86.7, 65.0 and 54.8 ps (late
+With the SDC's derates the ``clk_bb`` sinks span 92.4, 70.0 and 57.8 ps (late
 maximum less early minimum), and the clock gate's clock pin sees the edge
-90.7 to 94.0 ps after the port at SS. Sign-off counts the registers alone and
-gives a ``clk_bb`` skew of 40.5 ps at SS. Its registers on port paths lie
-within 22.3 ps of the mean arrival (the ASAP7 limit is 5 % of the period or
-30 ps, here 45.2 ps), and the worst clock pin slew is 25.8 ps at TT against a
-limit of 60 ps. The latest port register is that of ``pt_out_data[113]``, and
+88.4 to 91.8 ps after the port at SS. Sign-off counts the registers alone and
+gives a ``clk_bb`` skew of 46.0 ps at SS. Its registers on port paths lie
+within 31.5 ps of the mean arrival (the ASAP7 limit is 5 % of the period or
+30 ps, here 45.2 ps), and the worst clock pin slew is 26.4 ps at TT against a
+limit of 60 ps. The latest port register is that of ``pt_in_data[58]``, and
 the worst slew is at the clock pin of ``u_cdc/bb_half_sync/q``, a ``clk_ring``
 flop of the crossing. These figures assume that ``BUFx2_ASAP7_75t_L`` drives
 each clock port, as it drives every input. Balance your own tree against the
@@ -318,8 +318,8 @@ Port budgets
 The budgets are the specification's external delays in func mode. They count
 from the mean clock arrival at the block's registers, so a budget of 360 ps
 on an input means the input must settle within 360 ps after the ``clk_bb``
-edge that reaches the block's registers, which is 335.2 ps after the
-``clk_bb`` pin at SS and 197.3 ps at FF. Every minimum delay is 0, so an input
+edge that reaches the block's registers, which is 333.0 ps after the
+``clk_bb`` pin at SS and 196.0 ps at FF. Every minimum delay is 0, so an input
 must not change before that edge and an output may change right after it. The
 budgets assume that ``BUFx2_ASAP7_75t_L`` drives every input and that every
 output drives 5 fF.
@@ -379,9 +379,9 @@ and ``s_axis_*`` and ``pt_in_*`` are registered in the first flop they meet.
 The SRAM path timing found no timing path from an input port to an SRAM pin,
 or from an SRAM to an output port, other than the ``clk_bb`` tree itself. The
 sign-off run met every budget at SS, TT and FF. Its worst setup path at SS
-runs from ``m_rpt_tready`` to ``u_report/m_rpt_tdata[40]``, at +9.4 ps. At TT
-and FF it runs from the register of ``pt_out_data[7]`` to its port, at +134.1
-and +192.3 ps.
+lies inside the block, from ``u_regs/cfg_shift[1]`` to ``u_energy/scale_i[14]``,
+at +21.8 ps. At TT and FF it runs from the register of ``pt_out_data[193]`` to
+its port, at +129.2 and +192.9 ps.
 
 Resets
 ======
@@ -441,7 +441,7 @@ request for it, or two empty slots that do not follow a lone word, in every
 64 slots at this block's ``ring_in``. Nodes between the master and this
 block may fill empty slots, so a retry of the refused request is the safe
 way to meet that duty. The bench's densest master got each response within
-69 ``clk_ring`` cycles of the take in release 1.5's sign-off run, against the
+69 ``clk_ring`` cycles of the take in release 1.6's sign-off run, against the
 bound of 80 that the node rules give.
 
 Scan
@@ -462,12 +462,12 @@ output is QN, so a chain with an odd number of flops inverts.
      - Flops
      - Out against in
      - Note
-   * - 0 to 3
+   * - 0 to 2
      - ``scan_in[i]`` to ``scan_out[i]``
      - 1,131
      - inverted
      -
-   * - 4, 6, 7
+   * - 3, 4, 6, 7
      - ``scan_in[i]`` to ``scan_out[i]``
      - 1,130
      - true
@@ -479,13 +479,13 @@ output is QN, so a chain with an odd number of flops inverts.
      - 165 ``clk_ring`` flops, then the lockup latch ``scan_lockup_5``
        (``DLLx1_ASAP7_75t_L``), then ``clk_bb`` flops
 
-The chains hold 9,044 scan flops. The four reset synchronizer flops
+The chains hold 9,043 scan flops. The four reset synchronizer flops
 (asynchronous reset, no scan twin) are on no chain. The lockup latch is
 clocked by the last ``clk_ring`` flop's clock and holds the bit for half a
 cycle, which covers the later ``clk_bb`` tree. The scan shift simulation
 (``scripts/scan_shift.py``) pushed 2,518 cycles through every chain of the
 final netlist with no mismatch and no unknown bit, and the sign-off run met
-setup in shift mode with +4,479 ps at SS. Only func and shift are timed.
+setup in shift mode with +4,472 ps at SS. Only func and shift are timed.
 Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode.
 
 Figures on the typical-only SRAM view
@@ -496,9 +496,9 @@ at every corner with a 10 % derate on its access time. These figures rest on
 that view and are estimates:
 
 * The slacks of the SRAM paths. At SS the paths into and out of the SRAMs keep
-  at least +265.9 ps of setup in func mode. At FF the paths out of them keep
-  +182.4 ps of hold, and the paths into them only +7.8 ps
-  (``u_energy/write_data[44]`` to ``wd_in[44]`` of energy bank 2), over the
+  at least +253.8 ps of setup in func mode. At FF the paths out of them keep
+  +183.9 ps of hold, and the paths into them only +10.0 ps
+  (``u_energy/write_data[29]`` to ``wd_in[29]`` of energy bank 2), over the
   view's 50 ps hold check, which the derate does not scale.
 * The SRAM share of power and drop, 6.19 mW each and 68.1 mW in all (sign-off
   run).
@@ -513,20 +513,23 @@ SRAM layouts when the top is streamed, and DRC and LVS did not see inside them.
 What is open
 ============
 
-The release layout passed the sign-off command inside the ``make signoff``
-that built it, and every one of the project's own checks passed except the
-rule report, so the block is not signed off. These points stay open:
+The sign-off command inside the ``make signoff`` that built the release
+layout passed every check but the record, which still held release 1.5's
+count of excepted endpoints (3,521 recorded, 3,519 measured). With the
+figures recorded again, the command's release run on the same layout gave
+SIGNOFF PASS. Every one of the project's own checks passed except the rule
+report, so the block is not signed off. These points stay open:
 
 * The rule report fails on the clock trunk layers (``scripts/rule_report.py``,
-  listed in ``signoff/pending``). On 146 of the 149 trunk nets it finds 3,800
-  shapes outside M5 and M6 and the via stacks on the nets' own pins, with
-  361.4 um of wire (360.5 um on M2 to M4 and 0.9 um on M7). Every padded cell
+  listed in ``signoff/pending``). On all 148 trunk nets it finds 3,579 shapes
+  outside M5 and M6 and the via stacks on the nets' own pins, with 346.1 um
+  of wire (344.9 um on M2 to M4 and 1.2 um on M7). Every padded cell
   is legal, and no shape lies on a reserved M7 track.
-* The block has 72,517 standard cells against the planned 48,000, at 12 lanes,
+* The block has 72,332 standard cells against the planned 48,000, at 12 lanes,
   the smallest lane count that the specification accepts.
 * DRC covered 76 of the die's 378 windows, which the command draws, and LVS
   traces metal to the cells' pins, because the kit has no LVS deck.
-* Hold at FF keeps +6.4 ps beyond the 8 ps hold uncertainty, timed on the
+* Hold at FF keeps +6.7 ps beyond the 8 ps hold uncertainty, timed on the
   block alone with the port budgets in place of the top's paths. Time hold at
   FF again in the top, flat, with the block's final netlist and SPEF, because
   the top's own clock tree and parasitics can move that figure by a few

@@ -1259,7 +1259,7 @@ Pins
 ``flow/pins.tcl`` places the ports by edge, in regions measured from the macro
 rows. Pins on the west and east edges use M4, pins on the north and south edges
 M5, and no pin uses M7. Positions are the pin centres as built in release
-1.5, in um of the die.
+1.6, in um of the die.
 
 .. list-table::
    :header-rows: 1
@@ -1276,16 +1276,16 @@ M5, and no pin uses M7. Positions are the pin centres as built in release
    * - West
      - ``pt_in_*``
      - 257
-     - y 67.212 to 119.148 (region from 1 um above the samples to 2 um below
+     - y 67.212 to 119.532 (region from 1 um above the samples to 2 um below
        the north edge)
    * - East
      - ``pt_out_*``
      - 257
-     - y 4.620 to 85.836 (region from y 2.0 to 2 um below the energy banks)
+     - y 3.372 to 85.836 (region from y 2.0 to 2 um below the energy banks)
    * - North
      - ``m_rpt_*``, ``ring_*``, ``clk_ring``, ``rst_ring_n``
      - 135
-     - x 4.908 to 154.092 (region from x 2.0 to 2 um west of the drift store)
+     - x 4.812 to 154.092 (region from x 2.0 to 2 um west of the drift store)
    * - South
      - ``clk_bb``
      - 1
@@ -1357,8 +1357,8 @@ and its 1 um halo a second grid lays M5 straps 0.12 um wide at a 1.35 um pitch,
 which reach the macro's M4 supply pins and connect up to M6.
 
 Static IR drop stays within 2 % on each rail (14 mV at 0.70 V), with 3.5 mW
-added for each of the eleven SRAMs (38.5 mW). The sign-off run of release 1.5
-measured 1.144 % (8.0 mV) on the worse rail, an estimate, because the SRAMs'
+added for each of the eleven SRAMs (38.5 mW). The sign-off run of release 1.6
+measured 1.141 % (8.0 mV) on the worse rail, an estimate, because the SRAMs'
 power rests on their typical-only view.
 
 

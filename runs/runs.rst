@@ -253,6 +253,17 @@ placement parasitics. Cells are standard cells with taps, macros excluded.
      - 255.42 x 127.71
      - 52.79 %
      - 72,517 (taps aside)
+   * - ``release-1.6.rst`` release 1.6, one clean make signoff of 4190c17 (RTL f325bf2, 12 threads)
+     - 12
+     - GDS after ECO, one clean make signoff, full sign-off; ``--record`` and ``--release`` from the project folder
+     - +21.8 (sign-off)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 (76 of 378 windows); SIGNOFF FAIL on the record alone in the build, SIGNOFF PASS with ``--release`` after ``--record``; rule report FAIL (3,579 trunk shapes outside the pin stacks)
+     - 255.42 x 127.71
+     - 52.74 %
+     - 72,332 (taps aside)
 
 The first-route row's slack has parasitics estimated from placement. The
 sign-off rows are the command's own figures with extracted parasitics, hold

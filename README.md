@@ -17,48 +17,50 @@ The specification is in `doc/spec.rst`, the ports and registers in
 
 ## Targets and results
 
-The figures below come from release 1.5 (`runs/release-1.5.rst`): one
-`make signoff JOBS=8` (12 flow threads) from a clean clone of 08d45db into an
+The figures below come from release 1.6 (`runs/release-1.6.rst`): one
+`make signoff JOBS=8` (12 flow threads) from a clean clone of 4190c17 into an
 empty build folder, run once to its end, with nothing continued or copied.
-Release 1.5 is a new layout of the RTL that mends four faults of the ring
-node and the drift predictor (design review rows F1 to F4). Its sign-off run
-gave SIGNOFF PASS, and every own check passed but the rule report, which now
-exempts only the via stack at a trunk pin and fails on the new route
-(`signoff/pending`). On the same build, `signoff run --release` from the
-project folder gave SIGNOFF PASS (29 passed, the lock and the record
-compared, release bars met). The block is **not signed off** at release 1.5. Figures
+Release 1.6 is a new layout of the RTL that mends the register file's
+occasion end (design review row F6). Its sign-off run failed on the record
+alone, because the count of excepted endpoints, which the record holds
+exactly, fell from 3,521 to 3,519. After `--record` wrote the new figures
+(25b5f8b), `signoff run --release` on the same build, from a clean clone of
+25b5f8b beside the project folder, gave SIGNOFF PASS (29 passed, the lock and the record compared, release
+bars met). Every own check passed but the rule report
+(`signoff/pending`). The block is **not signed off** at release 1.6. Figures
 that rest on the SRAMs' typical-only Liberty view are estimates
 (`runs/sram-typical.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +9.4 ps, TNS 0 (TT +134.1, FF +192.3) | sign-off, release 1.5 |
-| Hold, every mode and corner | slack >= 0 | +6.4 ps at FF, +12.5 at TT, +14.0 at SS | sign-off, release 1.5 |
-| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,479.4 ps in shift at SS | sign-off, release 1.5 |
-| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +265.9 ps into an SRAM; hold into an SRAM +68.6 ps at SS, +7.8 ps at FF | `make sram-timing`, release 1.5 |
-| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 22.3 ps of 45.2 | sign-off, release 1.5 |
-| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 52.8 / 39.9 / 34.7 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.5 |
-| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.5 |
-| Static IR drop | <= 2 % per rail | 1.144 % (8.0 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.5 |
-| Power | reported | 93.3 mW at TT on the workload run, 68.1 mW of it the SRAMs | sign-off, release 1.5 |
-| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.5 |
-| Equivalence, gate-level simulation, rtl check | pass | PASS, with 3 of 28,293 compare points of the rtl check on 20,000 random cycles, not proved | sign-off, release 1.5 |
+| clk_bb setup at SS, OCV, func | 904.2245 ps, slack >= 0 | +21.8 ps, TNS 0 (TT +129.2, FF +192.9) | sign-off, release 1.6 |
+| Hold, every mode and corner | slack >= 0 | +6.7 ps at FF, +12.6 at TT, +21.8 at SS | sign-off, release 1.6 |
+| clk_ring and scan shift at 100 MHz | slack >= 0 | setup +4,471.5 ps in shift at SS | sign-off, release 1.6 |
+| SRAM paths (estimates) | slack >= 0, hold into an SRAM above the margin (23 ps at SS, 4 ps at FF) | SS setup +253.8 ps into an SRAM; hold into an SRAM +70.5 ps at SS, +10.0 ps at FF | `make sram-timing`, release 1.6 |
+| Constraints, port budgets, exceptions, clocks | the specification's limits | PASS, port skew 31.5 ps of 45.2 | sign-off, release 1.6 |
+| Skew within clk_bb, SRAMs included | <= 80 ps at every corner | 58.2 / 44.8 / 37.6 ps at SS / TT / FF | `scripts/clock_skew.py`, release 1.6 |
+| Slew, capacitance, fanout | Liberty limits | PASS at every corner | sign-off, release 1.6 |
+| Static IR drop | <= 2 % per rail | 1.141 % (8.0 mV), an estimate with 3.5 mW per SRAM | sign-off, release 1.6 |
+| Power | reported | 93.4 mW at TT on the workload run, 68.1 mW of it the SRAMs | sign-off, release 1.6 |
+| DRC, LVS, routing | clean | PASS (DRC on the 76 of the die's 378 windows that the command draws; LVS traces metal to pins, the kit has no LVS deck) | sign-off, release 1.6 |
+| Equivalence, gate-level simulation, rtl check | pass | PASS, with 3 of 28,290 compare points of the rtl check on 20,000 random cycles, not proved | sign-off, release 1.6 |
 | Throughput of one SSB position | <= 25,920 cycles, <= 8,640 per lane-width | 25,194 cycles, 8,398 per lane-width | bench `+test=workload` |
 | Ring response under the densest master | within 80 clk_ring cycles of the take (interface, "Node rules") | 69 cycles | bench `+test=registers,refload,collide,lone_word,dense_master,status_end` |
-| Bench | every run passes | 12 of 12 runs pass, 32.2 s of simulation in all (the command's note asks for 40 s at most) | sign-off, release 1.5 |
-| Coverage | 90 % lines and branches | 98.6 % lines, 97.7 % branches | sign-off, release 1.5 |
-| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.5 |
-| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.5 |
-| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.5 |
-| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.79 % | sign-off and `scripts/utilization.py`, release 1.5 |
-| Vt mix | SLVT <= 28 % of cells | 0.48 % | `scripts/vt_mix.py`, release 1.5 |
-| Rule report | clean | **FAIL**: 3,800 shapes outside M5-M6 and the pin via stacks on 146 of 149 trunk nets, 361.4 um of wire; padding and M7 reservation clean | `scripts/rule_report.py`, release 1.5 |
-| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 72,517 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.5 |
+| Bench | every run passes | 12 of 12 runs pass, 32.1 s of simulation in all (the command's note asks for 40 s at most) | sign-off, release 1.6 |
+| Coverage | 90 % lines and branches | 98.8 % lines, 97.9 % branches | sign-off, release 1.6 |
+| Mutants | 85 % of all, 70 % of control | 29 of 30, 17 of 20 (`runs/mutants.rst`) | sign-off, release 1.6 |
+| Scan | eight chains within one flop, shifted through | 8 chains, 1 lockup latch; shift simulation PASS | `scripts/scan_shift.py`, release 1.6 |
+| Four-state simulation | no control output unknown after reset | PASS | `make check-own`, release 1.6 |
+| Outline | 2:1 rectangle, 52 % utilization, die at most 34,900 um2 | die 264.06 x 132.03 um (34,863.8 um2, 2.000:1), core 255.42 x 127.71 um, 52.74 % | sign-off and `scripts/utilization.py`, release 1.6 |
+| Vt mix | SLVT <= 28 % of cells | 0.44 % | `scripts/vt_mix.py`, release 1.6 |
+| Rule report | clean | **FAIL**: 3,579 shapes outside M5-M6 and the pin via stacks on 148 of 148 trunk nets, 346.1 um of wire; padding and M7 reservation clean | `scripts/rule_report.py`, release 1.6 |
+| Size | first estimate about 48,000 placed cells; the specification now gives the measured size | 72,332 standard cells at 12 lanes (70,371 on layout C, by unit in the specification) | sign-off, release 1.6 |
 
 ## Releases
 
 | Release | Commit | Verdict |
 |---|---|---|
+| 1.6 | 4190c17 (built by one clean `make signoff`, 2 h 45 min); record of its figures 25b5f8b | SIGNOFF FAIL inside that `make signoff` on the record alone (27 passed; 3,519 excepted endpoints against 3,521 recorded); after `--record`, on the same build SIGNOFF PASS with `--release` from a clean clone of 25b5f8b beside the project folder (29 passed, the lock and the record compared, release bars met); every own check PASS but the rule report (FAIL, listed in `signoff/pending`); hand-off checks PASS; `make check-faults` PASS; not signed off |
 | 1.5 | 08d45db (built by one clean `make signoff`, 1 h 48 min) | SIGNOFF PASS inside that `make signoff` (28 passed, the record compared); on the same build SIGNOFF PASS with `--release` from the project folder (29 passed, the lock and the record compared, release bars met); every own check PASS but the rule report (FAIL, listed in `signoff/pending`); hand-off checks PASS; not signed off |
 | 1.4 | 1fa8f5f (built by one clean `make signoff`, 3 h 24 min) | SIGNOFF PASS inside that `make signoff` (28 passed); on the same build SIGNOFF PASS with `--record` (28 passed) and with `--release` (29 passed, the lock and the record compared, release bars met) from the project folder; every own check PASS with the rule report of that time; declared signed off, and withdrawn for the four design faults mended in release 1.5 and the rule report's 1 um pin reach (design review F1 to F5) |
 | 1.3 | 19f45ea (built by one clean `make signoff`, 3 h 12 min) | SIGNOFF FAIL inside that `make signoff`, the rtl check alone (27 passed); on the same build SIGNOFF PASS with `--record` (28 passed) and with `--release` (29 passed, the lock and the record compared, release bars met) from the project folder; every own check PASS with a clean rule report; not declared signed off |
@@ -66,6 +68,9 @@ that rest on the SRAMs' typical-only Liberty view are estimates
 | 1.1 | ac983b6 (built by one clean `make signoff`) | SIGNOFF PASS, and with `--release` from the project folder (29 passed, the lock compared, release bars met); rule report FAIL on the trunk layers, so not signed off |
 | 1.0 | 206b09b (layout D, built in three continued steps) | SIGNOFF PASS with `--release` (lock not compared); rule report FAIL on the trunk layers, not signed off |
 
+Release 1.6 is a new layout: the RTL change f325bf2 lets busy fall at the
+edge that sets the STATUS event bits and `MEASURED`, and the bench test
+`status_end` shows the fault on the RTL before it. The flow is unchanged.
 Release 1.5 is a new layout: the RTL change 154a377 mends the four faults,
 the trunk wire edit of release 1.4's route is no longer run (it runs at
 1fa8f5f), and the flow routes with 12 threads. Release 1.4 has the layout of
@@ -93,19 +98,21 @@ and `make signoff` ends with it:
 | Rule report | the output of `scripts/rule_report.py` on the final database |
 
 `scripts/handoff_lef.py` checks the abstract's pins, edges and reserved tracks
-(PASS, 8 items on release 1.5), and `scripts/handoff_liberty.py` holds every
+(PASS, 8 items on release 1.6), and `scripts/handoff_liberty.py` holds every
 arc of every port in each view to the layout's own timing within 2 ps (PASS,
 22 items, 1,061 to 1,063 arcs a view, worst difference 0.0003 ps). Both fail on
 planted faults in `make check-faults`. `doc/integration.rst` is written for
-the engineer who places the block, with the figures of release 1.5.
+the engineer who places the block, with the figures of release 1.6.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2b90b36. Two changes followed, each with its
+The RTL was frozen at commit 2b90b36. Three changes followed, each with its
 reason: e0eca29, because the rtl check left 220 registers unproved
-(`runs/full-signoff.rst`), and 154a377, which mends four faults of the ring
+(`runs/full-signoff.rst`), 154a377, which mends four faults of the ring
 node and the drift predictor that bench tests now show (design review rows
-F1 to F4, `runs/release-1.5.rst`). The outline was fixed at RTL freeze from layout C's
+F1 to F4, `runs/release-1.5.rst`), and f325bf2, which mends a STATUS read
+that found busy 0 and done 0 in the cycle after an occasion ended (design
+review row F6, `runs/release-1.6.rst`). The outline was fixed at RTL freeze from layout C's
 routed area (9,550.5 um2 of standard cells and taps, 7,383.6 um2 of SRAMs) at
 52 % utilization, and is now a setting (`DIE_AREA`, `CORE_AREA` in
 `flow/config.mk`) that the specification's limits hold to 34,900 um2. Both
@@ -127,15 +134,15 @@ one (`runs/cell-census.rst`).
 
 Open, listed in `signoff/pending`:
 - The rule report fails on the clock trunk layers. It exempts only the via
-  stack at a pin of a trunk net, and release 1.5's route has 3,800 shapes
-  outside M5-M6 and those stacks on 146 of 149 trunk nets, 361.4 um of wire
-  (33.9 on M2, 133.7 on M3, 192.9 on M4, 0.9 on M7). Of the 1,133 pin stacks,
-  818 stop below M5 and go on as M2 to M4 wire, most pieces under 1 um,
-  because the detailed router takes the trunk range as guide cost only. The
-  keep-out sites were drawn for release 1.1's placement and the trunk wire
-  edit for release 1.4's route, and neither was redrawn. With the old 1 um
-  pin reach the same layout has 65 shapes on 20 nets. No attempt at this
-  stricter rule has been made yet.
+  stack at a pin of a trunk net, and release 1.6's route has 3,579 shapes
+  outside M5-M6 and those stacks on 148 of 148 trunk nets, 346.1 um of wire
+  (25.5 on M2, 119.6 on M3, 199.8 on M4, 1.2 on M7). Of the 1,141 pin stacks,
+  775 stop below M5 and go on as M2 to M4 wire, because the detailed router
+  takes the trunk range as guide cost only. The keep-out sites were drawn
+  for release 1.1's placement and the trunk wire edit for release 1.4's
+  route, and neither was redrawn. The trunk wire edit stays in the tree,
+  outside the build and CI, and runs at 1fa8f5f. No attempt at this stricter
+  rule has been made yet.
 
 Open, or weak:
 - The rtl check of the sign-off command gave two verdicts on one RTL and one
@@ -145,7 +152,7 @@ Open, or weak:
   `make rtl-check` runs the check alone on a built layout.
 - DRC covers the windows that the command draws (76 of the die's 378), not
   the whole die.
-- Hold at FF keeps +6.4 ps beyond the 8 ps uncertainty, timed on the block
+- Hold at FF keeps +6.7 ps beyond the 8 ps uncertainty, timed on the block
   alone; the integration notes ask for it to be timed again flat in the top.
 - The SRAM view is typical-only, so SRAM path slack at SS and FF, the drop
   and the power are estimates. Hold into the SRAMs keeps a margin derived from
@@ -154,8 +161,14 @@ Open, or weak:
   release 1.4); removing them needs an RTL change.
 - Four mutants survive (27, 97, 101 and 107), the same mutations that
   `runs/mutants.rst` lists with the reason why no legal stimulus shows them
-  at the ports; the predictor's change moved the three in `rrm_drift.sv` down
-  by three lines.
+  at the ports; the predictor's change of release 1.5 moved the three in
+  `rrm_drift.sv` down by three lines.
+- The test of the occasion end sweeps one kind of end (by status word, no
+  cell enabled) at one phase of the two clocks. Ends by time-out, overrun or
+  not_fit are not swept, and neither are other accesses in the end cycle.
+- The sign-off run inside release 1.6's `make signoff` failed on the record,
+  which was written after that build started, so no single `make signoff`
+  of the commit with the current record has run.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
